@@ -1,0 +1,344 @@
+.. ==========================================================================
+.. specification.rst  Llanrwst-PTF specification and implementation plan
+.. ==========================================================================
+
+==============================
+Llanrwst-PTF specification
+==============================
+
+1 Design
+========
+
+Llanrwst-PTF is the dark-count filter and first-photon trigger of a stacked
+digital-SiPM sensor for time-of-flight PET. The sensor has four quadrants of
+16 x 16 microcells. Each quadrant sends up to four hits a cycle to one bank
+partition (``ptf_bank``, instances ``u_bank_nw``, ``u_bank_ne``, ``u_bank_sw``
+and ``u_bank_se``). A bank counts each cell's hits over a 64-cycle window, sums
+the counts of each cell's 3 x 3 neighborhood and passes a hit only where that
+sum meets the bank threshold. The merge partition (``ptf_merge``, instance
+``u_merge``) sorts the survivors by time, opens an event when N photons fall
+within a window of the first, and sends each event's first 64 photons over a
+64-bit valid/ready link. The top (``ptf_top``) holds the register ring on its
+own clock, the configuration and status crossing, the time base, the reset
+synchronizers and the wiring between partitions.
+
+The design is closed in ASAP7 at 1.125 GHz (888.9 ps). Ports, registers and the
+link format are given in the interface document (doc/interface.rst).
+
+2 Main parameters
+=================
+
+The parameters below are fixed for this revision.
+
+=========================== ============ ==========================================
+Parameter                   Value        Note
+=========================== ============ ==========================================
+``COUNT_W``                 2            Window count width, ``ptf_pkg``
+Count window                64 cycles    Rows of the occupancy ring
+Count maximum               3            ``2**COUNT_W - 1``
+3 x 3 sum width             5 bits       Maximum 27
+Threshold width             6 bits       Saturates at 63
+Decision offset ``D``       56 cycles    Count cycle that decides a hit
+Readout group               4 x 4 cells  16 groups a bank
+Average block               128 cycles   Group activity block
+Threshold lag               8 cycles     From block end to first use
+Survivors a bank            2 a cycle    Earliest two by timestamp
+Merge lanes                 8            Two a bank
+Photons kept an event       64           Header word plus 32 photon words
+Timestamp unit              1/64 cycle   13.9 ps, wraps every 1,024 cycles
+Bank latency                70 cycles    Hit port to survivor port
+Decision cycle              c + 79       For hits accepted in cycle c
+=========================== ============ ==========================================
+
+3 Bank
+======
+
+3.1 Count window
+----------------
+
+A hit is accepted in cycle ``c`` when its lane's ``hit_valid`` and
+``hit_ready`` are both high at the rising edge that ends cycle ``c``. Count
+cycle ``c`` is that same cycle. The entering row ``E(c)`` has bit ``x`` set when
+any lane accepted a hit for cell ``x`` in cycle ``c``. Two lanes that name one
+cell in one cycle set one bit, and both hits go on to the filter.
+
+For each cell, the count ``K(c)`` and the stored row ``S(c)`` follow the rule
+below, with ``Kmax = 2**COUNT_W - 1`` and ``S`` and ``K`` zero before count
+cycle 0.
+
+1. ``K' = K(c-1) - S(c-64)``, the row that entered 64 cycles earlier leaves.
+2. ``S(c) = E(c)`` where ``K' < Kmax``, else 0. Only counted hits are stored.
+3. ``K(c) = K' + S(c)``.
+
+The window of count cycle ``c`` therefore holds the counted hits of cycles
+``c - 63`` to ``c``, and a leaving row never subtracts a hit that was not added.
+
+3.2 Neighborhood sum and pass flag
+----------------------------------
+
+``SUM(c, x)`` is the sum of ``K(c)`` over the nine cells centered on ``x``. A
+neighbor in another bank contributes its own ``K(c)`` of the same count cycle.
+A neighbor beyond the sensor's outer edge (row or column -1 in the logical
+frame) contributes 0. The pass flag is
+
+``P(c, x) = (SUM(c, x) >= THR(c)) and not MASK(c, g(x))``
+
+where ``g(x)`` is the group of cell ``x``. A threshold of 0 passes every cell
+whose group is not masked.
+
+3.3 Decision
+------------
+
+A hit accepted in cycle ``c`` for cell ``x`` survives when ``P(c + 56, x)`` is
+set. Its decision window is count cycles ``c - 7`` to ``c + 56``, so it covers
+mostly the photons that follow the hit. Of the surviving hits of one bank and
+one cycle, the two earliest leave on ``surv_*`` in cycle ``c + 70``, lane 0
+the earlier. Earlier means an earlier timestamp by the wrap-safe order of
+section 4.1, and between equal timestamps the lower lane. Further survivors of
+that cycle are discarded.
+
+3.4 Threshold
+-------------
+
+A readout group is a tile of 4 x 4 cells. Group ``g`` holds rows ``4*(g/4)``
+to ``4*(g/4)+3`` and columns ``4*(g%4)`` to ``4*(g%4)+3``. Its activity
+``A(c, g)`` is the number of set bits of ``E(c)`` in the group.
+
+Count cycles are grouped in blocks of 128, block ``k`` holding count cycles
+``128k`` to ``128k + 127``. At the end of each block, every group's average
+takes half of the old average plus half of the block's sum, rounded down:
+
+``AVG(k, g) = (AVG(k-1, g) + min(1023, sum of A over block k)) >> 1``
+
+with ``AVG(-1, g) = 0``. The bank threshold then follows the noisiest group,
+after the practice of taking the thresholds from the pixel with the highest
+average (Performance results of the trigger logic implemented in EUSO-SPB,
+section The First Level Trigger Logic):
+
+``THR = min(63, OFFSET + ((GAIN * max over g of AVG(k, g)) >> 8))``
+
+The threshold computed from block ``k`` applies from count cycle
+``128(k + 1) + 8`` on. Before count cycle 136 the threshold is ``OFFSET``.
+A new ``OFFSET`` or ``GAIN`` from the ring applies from the cycle in which the
+core captures it (section 5.2), with the averages held.
+
+In this revision a masked group still takes part in the maximum.
+
+3.5 Group mask
+--------------
+
+Group ``g`` is above threshold in count cycle ``c`` when any of its cells has
+``SUM(c, x) >= THR(c)``. ``RUN(c, g)`` counts the consecutive count cycles,
+ending with ``c``, in which the group is above threshold, saturating at 255.
+The group is masked in count cycle ``c`` when ``LIMIT`` is not 0 and
+``RUN(c - 1, g) > LIMIT``. A masked group therefore stays masked until one
+count cycle finds it below threshold, after the persistence check of the same
+section of the EUSO-SPB paper.
+
+3.6 Enable, reset and memories
+------------------------------
+
+``hit_ready`` is high when the bank is out of reset and ``cfg_enable`` is set.
+A disabled bank takes no hits, and its counts still age and feed its
+neighbors' sums.
+
+The ring and delay memories are SRAMs, which keep their contents through a
+core reset and power up random. After each core reset a fill counter forces
+the rows read back from the ring, and the valid bits read back from the delay
+memory, to zero until all 64 addresses have been written once. The window
+therefore starts empty at count cycle 0, the first cycle with ``hit_ready``
+high, and no hit accepted before a reset leaves the bank after it.
+
+3.7 Clock gating
+----------------
+
+Count registers are gated per group and load when the group's entering or
+leaving row has a set bit. Sum and flag registers are gated per group and load
+when any count that they read has changed, when the threshold changes, or when
+the group's mask changes. Lane pipelines are gated by their lane's valid bit.
+
+4 Merge
+=======
+
+4.1 Batches and order
+---------------------
+
+Batch ``c`` holds the survivors of the hits accepted in cycle ``c``, from all
+four banks, at most eight photons. Batches are processed in order, one a cycle,
+including empty ones. Within a batch, photons are taken in ascending wrap-safe
+timestamp order. Timestamp ``a`` is earlier than ``b`` when
+``(a - b) mod 2**16 >= 2**15``. Between equal timestamps the lower merge lane
+comes first. The order is defined only when a batch's timestamps lie within
+``2**15`` units of each other.
+
+4.2 Event-open rule
+-------------------
+
+The trigger holds a state of ``IDLE``, ``HELD`` or ``OPEN``, with a first time
+``F``, the batch ``b`` in which ``F`` was set, a count ``n`` and the list of
+photons since ``F``. ``W`` is the window register (below ``2**15``) and ``N``
+the trigger count. A photon ``p`` is beyond the held window when
+``(p - F) mod 2**16`` lies in ``[W, 2**15)``. A photon earlier than ``F`` is
+inside it.
+
+At the start of batch ``c``:
+
+1. In ``HELD``, when ``c > b + AGE`` with ``AGE = (W >> 6) + 2``, the state
+   becomes ``IDLE`` and its photons are forgotten. No timestamp compare then
+   spans more than half the 16-bit range.
+2. In ``OPEN``, when ``c > o + CLOSE`` for an event opened in batch ``o``, the
+   event closes and the state becomes ``IDLE``.
+
+Then each photon ``p`` of the batch, in order:
+
+1. In ``IDLE``, ``p`` becomes the first. ``F = p``, ``b = c``, ``n = 1``, and
+   the list holds ``p``.
+2. In ``HELD``, a photon beyond the window restarts the state as in ``IDLE``.
+   Any other photon adds one to ``n`` and joins the list.
+3. When ``n`` reaches ``N`` the event opens with the list as its first photons,
+   and the state becomes ``OPEN`` with ``o = c``. With ``N = 1`` the first
+   photon opens it at once.
+4. In ``OPEN``, ``p`` joins the event. When the event holds 64 photons it
+   closes, the rest of the batch is discarded and the state becomes ``IDLE``
+   at the next batch.
+
+Example with ``N = 4`` and ``W = 100``. ``F = 1000`` is held with ``n = 1``,
+and the next batch is 1095, 1101, 1102, 1103, 1104. 1095 makes ``n = 2``.
+1101 is beyond the window and becomes the first. 1102, 1103 and 1104 bring
+``n`` to 4, and an event opens with 1101, 1102, 1103 and 1104.
+
+4.3 Event storage and drop rule
+-------------------------------
+
+An event keeps its first 64 photons, starting with the photon that set ``F``.
+When a photon becomes the first, the merge reserves room for a whole event:
+64 places in the staging buffer and one event slot in the SRAMs. When there is
+no room, the state still runs as above, and an event that opens without room
+is dropped whole and counted in ``EVENTS_DROPPED`` and in the next header's
+``DROPPED`` field. An event is never stored without its first photon or with
+fewer photons than it collected.
+
+The staging buffer holds 64 photons in flip-flops. It takes up to eight
+photons a cycle and drains two a cycle as one word into the two
+``fakeram_256x64`` SRAMs, which hold eight event slots of 32 words each.
+Events alternate between the two SRAMs, so one can be written while the other
+is read. Where the writer and the link reader meet on one SRAM in one cycle,
+the writer goes first. An event that opens at least 40 cycles after the
+previous event closed, with no other event queued and ``evt_ready`` high
+since then, always has room.
+
+4.4 Event link
+--------------
+
+Events leave in the order in which they opened, each as a header and its photon
+words (interface document, section 5). ``evt_ready`` drives the link register
+enable and the queue read directly, because a registered ready would send a
+word twice. The header's ``TIME`` is the time base count in the cycle in which
+the event opened, which is cycle ``c + 79`` for batch ``c``.
+
+4.5 Clock gating
+----------------
+
+The sort stages are gated by any valid input lane. The trigger state, its age
+counter, the staging buffer, the SRAM control and the link are not gated by
+lane valid, because the age must run and the staging must drain while no hits
+arrive. An always-running clock leaf is kept beside the trigger state.
+
+5 Top
+=====
+
+5.1 Register ring
+-----------------
+
+The ring registers live in the ``ring_clk`` domain. Frames, registers and
+defaults are given in the interface document. During a ring reset
+``ring_out_valid`` is low and ``ring_in_*`` is ignored.
+
+5.2 Configuration and status crossing
+-------------------------------------
+
+Configuration crosses from ``ring_clk`` to ``clk`` by a four-phase handshake
+with a qualified capture. The ring side loads all configuration bits into a
+shadow register and raises a request level. The core side synchronizes the
+request in two flip-flops, captures the whole shadow in one cycle, and raises
+an acknowledge level, which the ring side synchronizes before it drops the
+request. A write that arrives during a transfer starts another transfer when
+the current one ends. Status crosses back the same way: the ring side
+requests a snapshot continuously, and the core side copies all status into a
+shadow and acknowledges.
+
+Each domain that leaves reset starts a transfer, so both sides agree whatever
+happened before. The ring side raises its request after a ring reset and
+pushes its defaults. The core side raises a refresh level after a core reset,
+held until it has captured a transfer, and the ring side starts a transfer
+while it sees that level. The handshake uses levels, so a reset shorter than a
+``ring_clk`` cycle cannot hide a request.
+
+Until the refresh arrives, a core that left reset runs on the reset values of
+the interface document. The refresh arrives within 12 ``ring_clk`` cycles.
+After a ring reset alone, the core keeps its old configuration until the
+defaults arrive.
+
+5.3 Time base
+-------------
+
+The time base is a 32-bit cycle counter in the ``clk`` domain. It is 0 in the
+first cycle after a core reset and adds one each cycle. ``time_load`` and
+``time_value`` pass through one input register, so a load sampled at the end
+of cycle ``t`` makes the counter read ``time_value`` in cycle ``t + 2``.
+
+5.4 Resets
+----------
+
+Each reset input is synchronized in its own domain by two flip-flops with
+asynchronous assertion. In test mode the synchronizers are bypassed by the
+reset pin. The core reset reaches each partition through one register stage in
+the top, and each partition retimes it once more before its own buffer tree.
+Core logic uses synchronous reset, because the ASAP7 scan flip-flops have no
+asynchronous reset.
+
+A core reset alone empties the pipelines and the SRAM windows (section 3.6),
+drops the event being built and the queued events, and holds ``hit_*_ready``
+and ``evt_valid`` low. The ring keeps its registers. A ring reset alone returns
+the ring registers to their defaults, which reach the core through the
+handshake, and ignores ``ring_in_*`` while it lasts.
+
+6 Latency
+=========
+
+A hit must reach its event-open decision within 88 cycles. The table gives the
+planned latency from the cycle in which a hit is accepted.
+
+=========================================== ======== ==========
+Segment                                     Cycles   Cumulative
+=========================================== ======== ==========
+Bank, hit port to survivor port             70       70
+Top register, bank to merge                 1        71
+Merge input register and sort (E0 to E4)    5        76
+Batch precompute (E5, two stages)           2        78
+Event-open decision (E6)                    1        79
+=========================================== ======== ==========
+
+7 Clocks, resets and modes
+==========================
+
+Both clocks are asynchronous to each other in every mode. The modes are set by
+``scan_en`` and ``test_mode``.
+
+========== ========= =========== ========= ==========
+Mode       scan_en   test_mode   clk       ring_clk
+========== ========= =========== ========= ==========
+func       0         0           888.9 ps  20 ns
+shift      1         1           10 ns     10 ns
+capture    0         1           10 ns     10 ns
+========== ========= =========== ========= ==========
+
+Clock gates are integrated clock gate cells behind a wrapper, with their test
+enable on ``scan_en``. Each partition has two scan chains, and the top has one
+``clk`` chain and one ``ring_clk`` chain.
+
+8 Test plan
+===========
+
+The top testbench is self-checking against a reference model of sections 3
+and 4. Its runs are listed in tb/README.rst with the case each covers.
