@@ -337,8 +337,102 @@ Clock gates are integrated clock gate cells behind a wrapper, with their test
 enable on ``scan_en``. Each partition has two scan chains, and the top has one
 ``clk`` chain and one ``ring_clk`` chain.
 
-8 Test plan
+8 Floorplan
 ===========
 
+The die is a 1.6 to 1 rectangle. The four banks stand 2 x 2 on the west side
+and the merge on the east, with channels of at most 12 um. The bank is one
+hardened block placed R0 (NW), MY (NE), MX (SW) and R180 (SE), so that each
+bank's logical north edge lies on the die edge and its logical east and south
+edges face its neighbors.
+
+The first outline below comes from the cell estimates at about 0.12 um2 a
+cell. The partitions are resized from the first synthesis, snapped to the row
+and track pitches, and the die follows from them (section 8.1).
+
+============ ======== ====================== =========== ============= ==================
+Level        Cells    Macros (um2)           Utilization Core (um2)    First outline (um)
+============ ======== ====================== =========== ============= ==================
+ptf_bank     21,000   6 x 234 = 1,405        46%         about 9,800   114 x 86
+ptf_merge    20,000   2 x 702 = 1,404        50%         about 9,200   50 x 184
+ptf_top      11,000   5 partitions                                     326 x 204
+============ ======== ====================== =========== ============= ==================
+
+Utilization is the area of standard cells, taps and macros over the core area.
+The die height is two banks, one middle channel and two edge strips of 10 um.
+The width follows from the 1.6 to 1 ratio, and the merge column takes what is
+left after the west strip, two banks, two channels and the east strip.
+
+Bank pins are placed by side. Hit lanes are on the logical north edge, above
+the columns that they address. Edge counts are on the logical east and south
+edges beside their rows and columns, with the corner pair at the logical
+south-east corner. Survivors, configuration, status, clock, reset and scan are
+on the logical south edge, so that all four banks reach the middle horizontal
+channel, which carries the 200 survivor bits east to the merge. The six SRAMs
+stand in a row along the logical north edge, flush with the core edge, in
+mirrored pairs whose pin edges face a shared channel.
+
+The merge takes its survivor pins on its west edge at mid-height, and the event
+link and ring signals on its east edge. Its SRAMs stand on the east side with
+their pins facing west. Die pins are placed over the partition pins that they
+serve: hit lanes north (NW, NE) and south (SW, SE), the event link and ring
+east, and the time base, ``clk``, ``rst_n`` and scan west.
+
+8.1 Sizes from the first synthesis
+----------------------------------
+
+The partition outlines are derived from the first synthesis in the run records
+(runs/). This section takes the measured figures when the outline is fixed.
+
+9 Clock, power and test
+=======================
+
+The top clock tree drives the five partition clock pins and the top's own
+registers. Its latencies to the partitions are balanced against the insertion
+delays in the partitions' timing views, and flat timing across the hierarchy
+confirms them. Edge-count paths between banks are registered at both ends, so
+hold is repaired in the receiving partition.
+
+The partitions route to M6 and carry their supply pins on M6 straps. The top
+routes to M7, and its M7 straps join the partitions' M6 straps. SRAM supply
+pins are on M4, crossed by M5 straps. The static IR-drop limit of 3% is shared
+as 1% in each partition and 2% in the top, because the drops of the levels
+add. The SRAMs are taken at 1.5 mW (64x64) and 2.5 mW (256x64).
+
+Idle standard-cell power with dark counts only (100 kcps a microcell, about
+0.09 hits a cycle over the sensor) must stay under 15% of the power at full
+load, which is why clock gating is part of the RTL (sections 3.7 and 4.5). SLVT
+cells must stay under 32% of the cells.
+
+Each partition has two scan chains and the top two, one for each clock, so the
+top has 12 ``scan_in`` and 12 ``scan_out`` ports. Scan ports are declared in
+every level's RTL, with outputs tied low until the flow stitches the chains.
+No chain ends on a synchronizer's first stage.
+
+10 Late changes
+===============
+
+Two functional changes follow netlist freeze, each as a script on the routed
+database with the clock tree and power grid frozen, at most 200 moved cells a
+level, and new flip-flops on existing clock leaves and scan chains.
+
+========== ================ =============================================================
+Revision   Levels           Change
+========== ================ =============================================================
+eco1       merge and top    No event opens within 32 cycles of a trigger when CTRL.SPARE
+                            is set. About 70 gates and six flip-flops beside E6, and
+                            ``sts_spare`` mapped into a status bit
+eco2       bank             Masked groups leave the threshold maximum. About 140 gates
+========== ================ =============================================================
+
+The base design provides for them. CTRL.SPARE is wired to ``u_merge.cfg_spare``
+and ``u_merge.sts_spare`` is tied low. An always-running clock leaf stands
+beside E6. The floorplan keeps 3% of spare area and spare gates near E6 and
+near the bank's threshold logic.
+
+11 Test plan
+============
+
 The top testbench is self-checking against a reference model of sections 3
-and 4. Its runs are listed in tb/README.rst with the case each covers.
+and 4. It is written from this specification by an author other than the RTL's.
+Its runs are listed in tb/README.rst with the cases that each covers.

@@ -1,0 +1,137 @@
+.. ==========================================================================
+.. design_review.rst  Review findings against the plan and their cover
+.. ==========================================================================
+
+=========================
+Llanrwst-PTF plan review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second set of cases was raised later
+against the plan and the requirements. Each finding was fixed in the plan or
+in the specification before the RTL, and each has a test or run that covers
+it. The last column names the testbench run (``+test=NAME``) or the layout run
+that covers the case.
+
+The first review gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - A single-port 256x64 SRAM takes two photons a cycle, but a scintillation brings eight, so 48 of the first 64 photons are lost
+     - serious
+     - Staging buffer of 64 photons in flip-flops, written eight a cycle and drained two a word into the SRAMs
+     - ``burst``
+   * - DR-02
+     - The open decision compares batch k with the bound left by batch k - 2, so a restart at 1000 and a photon at 1010 in the next cycle open no event (N = 2)
+     - serious
+     - Each lane is compared in E5 with every first time that E6 can hold, and E6 selects one set by its own outcome
+     - ``trigger``
+   * - DR-03
+     - A held first time read across a timestamp wrap lets two dark counts 40,000 units apart open an event
+     - serious
+     - Held state ages out after (W >> 6) + 2 batches, and the window stays below 2^15 units
+     - ``trigger``, ``idle``
+   * - DR-04
+     - SRAMs keep their contents through a core reset, so about 63 old lanes leave as survivors after a mid-traffic reset
+     - serious
+     - Fill counter zeroes read-back rows and delay valid bits until all 64 addresses are written once
+     - ``core_reset``, gate-level runs from random starts
+   * - DR-05
+     - Flag clock gates ignore threshold and mask changes, so a stale flag passes a hit
+     - serious
+     - Sum and flag gates also load on a threshold change and on the group's mask change
+     - ``count``
+   * - DR-06
+     - A toggle handshake after a reset of one domain leaves the core and the ring on different values after an even number of writes
+     - serious
+     - Four-phase level handshake, and the domain that was reset starts one transfer after its reset
+     - ``core_reset``, ``ring_reset``
+   * - DR-07
+     - With no free buffer, an event is kept without its first photon
+     - serious
+     - Room for a whole event is reserved when the first time is set, else the event is dropped whole and counted
+     - ``link``
+   * - DR-08
+     - A saturating count subtracts hits that were never added, so a later hit is lost from nine sums
+     - serious
+     - Only counted hits are stored in the ring
+     - ``count``
+   * - DR-09
+     - With the read address one ahead, row c leaves when row c + 63 enters
+     - minor
+     - One alignment register, so row c leaves when row c + 64 enters
+     - ``count``
+   * - DR-10
+     - A registered ``evt_ready`` sends a word twice
+     - minor
+     - ``evt_ready`` drives the link register enable and the queue read directly
+     - ``link``, slow-corner report
+   * - DR-11
+     - Two compare-exchange layers take about 810 ps in LVT at the slow corner
+     - minor
+     - At most two layers a stage, so the sort takes four stages
+     - Placed timing of ``ptf_merge``
+   * - DR-12
+     - Edge-count width given as 66 x COUNT_W a bank
+     - minor
+     - 33 x COUNT_W a bank, 264 bits at COUNT_W = 2
+     - Port table of the interface document against the RTL
+   * - DR-13
+     - Outline sums wrong (203 um, merge column) and no room for scan and hold buffers
+     - minor
+     - Figures corrected, partitions sized from the first synthesis and the die from them
+     - First synthesis counts and the floorplan derivation
+
+The second set of cases gave the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R2-01
+     - Gating the merge clock by lane valid stops the age counter and the staging drain, so a held bound survives a wrap and opens a false event
+     - serious
+     - Only the sort stages are gated by lane valid. Trigger state, age, staging, SRAM control and link run on clocks that lane valid does not stop, with an always-running leaf beside E6
+     - ``trigger``
+   * - R2-02
+     - A batch that crosses the end of the held window is miscounted (N = 4, held 1000, batch 1095, 1101 to 1104)
+     - serious
+     - Sequential rule over the sorted batch in which the first photon beyond the window restarts, with restart results precomputed in E5
+     - ``trigger``
+   * - R2-03
+     - Nothing defines when an event with fewer than 64 photons ends
+     - serious
+     - An event collects for CLOSE batches after its open or until it holds 64 photons
+     - ``burst``
+   * - R2-04
+     - One reserved staging slot does not protect the rest of a second event's photons
+     - serious
+     - Room for 64 photons and an SRAM slot is reserved when the first time is set, else the event is dropped whole and counted
+     - ``link``, ``burst``
+   * - R2-05
+     - A core reset shorter than a ``ring_clk`` cycle hides the refresh toggle, so the core runs on reset values
+     - serious
+     - Level handshakes, with the core's refresh request held until a transfer is captured
+     - ``core_reset``
+
+2 Status
+========
+
+The status of each covering test is kept in the testbench's run list
+(tb/README.rst) and in the run records under runs/.
