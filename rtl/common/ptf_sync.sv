@@ -1,0 +1,28 @@
+// ==========================================================================
+// ptf_sync.sv  Two-stage level synchronizer
+// ==========================================================================
+
+module ptf_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Each bit is synchronized on its own, so a multi-bit d must be a set of
+  // independent levels or Gray coded.
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q    <= '0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
