@@ -1,0 +1,109 @@
+# ==========================================================================
+# ptf_bank.toml  Sign-off configuration of the bank partition
+# ==========================================================================
+
+include = "signoff/ptf_bank.limits.toml"
+design  = "designs/ptf_bank.json"
+
+[files]
+synth = "build/ptf_bank/synth.v"
+def   = "build/ptf_bank/final.def"
+gds   = "build/ptf_bank/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ptf_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ptf_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ptf_bank/capture.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The kit's own model of the register file has the wrong ports
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the two chains stitched after placement"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every level has the same test pins, and only the top reads test_mode, to bypass its reset synchronizers"
+
+# --------------------------------------------------------------------------
+# Port budgets, derived from the top budgets in doc/timing_budget.rst
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "hit_*"
+modes     = ["func"]
+input_ns  = [-0.015, 0.390]
+output_ns = [-0.015, 0.390]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "edge_*_out"
+modes     = ["func"]
+output_ns = [-0.030, 0.490]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "edge_*_in"
+modes     = ["func"]
+input_ns  = [-0.030, 0.490]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "surv_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4

@@ -1,0 +1,111 @@
+# ==========================================================================
+# ptf_merge.toml  Sign-off configuration of the merge partition
+# ==========================================================================
+
+include = "signoff/ptf_merge.limits.toml"
+design  = "designs/ptf_merge.json"
+
+[files]
+synth = "build/ptf_merge/synth.v"
+def   = "build/ptf_merge/final.def"
+gds   = "build/ptf_merge/final.gds"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ptf_merge/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ptf_merge/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ptf_merge/capture.sdc"]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the two chains stitched after placement"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every level has the same test pins, and only the top reads test_mode, to bypass its reset synchronizers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_spare"]
+reason = "the spare configuration bit is wired now and read by the event hold-off of the first late change"
+
+[[allow]]
+what   = "constant_output"
+names  = ["sts_spare"]
+reason = "the spare status bit stays low until the first late change drives it"
+
+# --------------------------------------------------------------------------
+# Port budgets, derived from the top budgets in doc/timing_budget.rst
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "surv_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "time_count"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["func"]
+input_ns  = [-0.015, 0.530]
+output_ns = [-0.015, 0.530]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["func"]
+output_ns = [-0.030, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
