@@ -1,0 +1,28 @@
+# ==========================================================================
+# tools.mk  Team tool commands and their options
+# ==========================================================================
+
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := laypnr
+EQUIV_TOOL  := eqcheck
+SIM_TOOL    := poppy
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+# $(call run_synth,TOP,SOURCES,SDC,OUT,DEFINES)
+synth_script := tools/synth.tcl
+
+run_synth = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+            SYNTH_DEFINES="$(5)" SYNTH_THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/flow \
+            $(SYNTH_TOOL) $(synth_script) > $(4)/synth.log 2>&1 \
+            || { tail -30 $(4)/synth.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Place and route
+# --------------------------------------------------------------------------
+
+# $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+          || { tail -30 $(2); exit 1; }
