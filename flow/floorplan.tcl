@@ -1,0 +1,23 @@
+# ==========================================================================
+# floorplan.tcl  Floorplan stage: outline, macros, pins, taps, scan swap
+# ==========================================================================
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/measure.tcl
+
+read_verilog $build_dir/synth.v
+link_design $level
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+source $flow_dir/$level/floorplan.tcl
+place_taps $tap_distance $sram_halo_x $sram_halo_y
+report_floorplan_figures $build_dir/reports/2_floorplan_synth.txt
+
+scan_swap
+report_floorplan_figures $build_dir/reports/2_floorplan.txt
+
+save_stage 2_floorplan
