@@ -1,0 +1,164 @@
+// ==========================================================================
+// ptf_merge_link.sv  Event readout and 64-bit valid/ready link
+// ==========================================================================
+
+module ptf_merge_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [4:0]  drain_seq,
+  input  logic        drain_valid,
+  input  logic        drain_sram,
+  input  logic [6:0]  head_count,
+  input  logic [31:0] head_time,
+  input  logic [7:0]  head_dropped,
+  input  logic [51:0] ram0_data,
+  input  logic [51:0] ram1_data,
+  output logic [4:0]  read_seq,
+  output logic        read_valid,
+  output logic        read_sram,
+  output logic [7:0]  read_address,
+  input  logic        evt_ready,
+  output logic        evt_valid,
+  output logic [63:0] evt_data
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // ------------------------------------------------------------------------
+  // Word issue
+  // ------------------------------------------------------------------------
+
+  // A word is issued only when the queue has a place for it counting the
+  // words still in flight, so the queue never refuses one. The count does
+  // not see this cycle's evt_ready, which costs one place of depth.
+  logic        sending;
+  logic [4:0]  word;
+  logic [4:0]  last_word;
+  logic [2:0]  queue_count;
+  logic        fly1_valid;
+  logic        fly1_header;
+  logic        fly1_sram;
+  logic        fly2_valid;
+  logic        fly2_header;
+  logic        fly2_sram;
+  logic [46:0] header;
+  logic [51:0] ram0_word;
+  logic [51:0] ram1_word;
+  logic [2:0]  queued;
+  logic        space;
+  logic        waiting;
+  logic        conflict;
+  logic        issue_header;
+  logic        issue_word;
+
+  assign queued = queue_count + {2'b00, fly1_valid} + {2'b00, fly2_valid};
+  assign space = queued < 3'(QUEUE_DEPTH);
+  assign waiting = read_seq != drain_seq;
+
+  // The drain writer has the SRAM first
+  assign conflict = drain_valid & (drain_sram == read_seq[0]);
+
+  assign issue_header = ~sending & waiting & space;
+  assign issue_word = sending & space & ~conflict;
+
+  assign read_valid = issue_word;
+  assign read_sram = read_seq[0];
+  assign read_address = {read_seq[3:1], word};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      read_seq <= '0;
+      fly1_valid <= 1'b0;
+      fly2_valid <= 1'b0;
+    end else begin
+      if (issue_header) begin
+        sending <= 1'b1;
+        word <= '0;
+        last_word <= 5'((head_count - 7'd1) >> 1);
+      end else if (issue_word) begin
+        word <= word + 5'd1;
+        if (word == last_word) begin
+          sending <= 1'b0;
+          read_seq <= read_seq + 5'd1;
+        end
+      end
+      fly1_valid <= issue_header | issue_word;
+      fly2_valid <= fly1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_header)
+      header <= {head_dropped, head_count, head_time};
+    fly1_header <= issue_header;
+    fly1_sram <= read_seq[0];
+    fly2_header <= fly1_header;
+    fly2_sram <= fly1_sram;
+  end
+
+  // SRAM outputs go straight into registers
+  always_ff @(posedge clk) begin
+    ram0_word <= ram0_data;
+    ram1_word <= ram1_data;
+  end
+
+  // ------------------------------------------------------------------------
+  // Word queue
+  // ------------------------------------------------------------------------
+
+  logic [QUEUE_DEPTH-1:0][52:0] queue;
+  logic [1:0]                   queue_write;
+  logic [1:0]                   queue_read;
+  logic [52:0]                  queue_head;
+  logic                         link_load;
+  logic                         pop;
+
+  always_ff @(posedge clk) begin
+    if (fly2_valid)
+      queue[queue_write] <= fly2_header ? {1'b1, 5'b00000, header} : {1'b0, fly2_sram ? ram1_word : ram0_word};
+  end
+
+  // evt_ready drives the link register enable and the queue read directly,
+  // with no register on the way, because a registered ready would send a
+  // word twice. This path is a timing exception.
+  assign link_load = evt_ready | ~evt_valid;
+  assign pop = link_load & (queue_count != '0);
+  assign queue_head = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (fly2_valid)
+        queue_write <= queue_write + 2'd1;
+      if (pop)
+        queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count + {2'b00, fly2_valid} - {2'b00, pop};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Link register
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      evt_valid <= 1'b0;
+    else if (link_load)
+      evt_valid <= queue_count != '0;
+  end
+
+  // Header: marker, dropped, count and time. Photon word: two 26-bit fields
+  always_ff @(posedge clk) begin
+    if (link_load) begin
+      if (queue_head[52])
+        evt_data <= {8'hA5, queue_head[46:39], 1'b0, queue_head[38:32], 8'h00, queue_head[31:0]};
+      else
+        evt_data <= {6'b000000, queue_head[51:26], 6'b000000, queue_head[25:0]};
+    end
+  end
+
+endmodule
