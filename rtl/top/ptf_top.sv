@@ -396,15 +396,18 @@ module ptf_top
   // Survivor register, bank to merge
   // ------------------------------------------------------------------------
 
-  logic [MERGE_LANES-1:0]          surv_valid;
-  logic [MERGE_LANES*ADDR_W-1:0]   surv_addr;
-  logic [MERGE_LANES*TS_W-1:0]     surv_ts;
+  logic [MERGE_LANES-1:0]        surv_valid;
+  logic [MERGE_LANES*ADDR_W-1:0] surv_addr;
+  logic [MERGE_LANES*TS_W-1:0]   surv_ts;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_survivor
-    logic data_clk;
+    logic        data_clk;
+    logic [1:0]  valid;
+    logic [15:0] addr;
+    logic [31:0] ts;
 
     always_ff @(posedge clk) begin
-      surv_valid[2*bank +: 2] <= bank_surv_valid[bank];
+      valid <= bank_surv_valid[bank];
     end
 
     // Survivor words load only in cycles where the bank sends one
@@ -416,9 +419,13 @@ module ptf_top
     );
 
     always_ff @(posedge data_clk) begin
-      surv_addr[16*bank +: 16] <= bank_surv_addr[bank];
-      surv_ts[32*bank +: 32]   <= bank_surv_ts[bank];
+      addr <= bank_surv_addr[bank];
+      ts   <= bank_surv_ts[bank];
     end
+
+    assign surv_valid[2*bank +: 2]  = valid;
+    assign surv_addr[16*bank +: 16] = addr;
+    assign surv_ts[32*bank +: 32]   = ts;
   end
 
   // ------------------------------------------------------------------------
