@@ -122,7 +122,7 @@ module ptf_merge_link (
   // evt_ready drives the link register enable and the queue read directly,
   // with no register on the way, because a registered ready would send a
   // word twice. This path is a timing exception.
-  assign link_load = evt_ready | ~evt_valid;
+  assign link_load = evt_ready | ~word_valid;
   assign pop = link_load & (queue_count != '0);
   assign queue_head = queue[queue_read];
 
@@ -144,12 +144,18 @@ module ptf_merge_link (
   // Link register
   // ------------------------------------------------------------------------
 
+  logic word_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      evt_valid <= 1'b0;
+      word_valid <= 1'b0;
     else if (link_load)
-      evt_valid <= queue_count != '0;
+      word_valid <= queue_count != '0;
   end
+
+  // The retimed reset also masks the word in its first cycle, so that no
+  // word is offered while the link is in reset
+  assign evt_valid = word_valid & rst_n;
 
   // Header: marker, dropped, count and time. Photon word: two 26-bit fields
   always_ff @(posedge clk) begin
