@@ -282,8 +282,9 @@ defaults arrive.
 5.3 Time base
 -------------
 
-The time base is a 32-bit cycle counter in the ``clk`` domain. It is 0 in the
-first cycle after a core reset and adds one each cycle. ``time_load`` and
+The time base is a 32-bit cycle counter in the ``clk`` domain. It is 0 in
+count cycle 0, the first cycle with ``hit_ready`` high after a core reset, and
+adds one each cycle. ``time_load`` and
 ``time_value`` pass through one input register, so a load sampled at the end
 of cycle ``t`` makes the counter read ``time_value`` in cycle ``t + 2``.
 
