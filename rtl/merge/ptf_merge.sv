@@ -1,5 +1,5 @@
 // ==========================================================================
-// ptf_merge.sv  Merge partition: survivor sort, trigger and event link
+// ptf_merge.sv  Merge partition with survivor sort, trigger and link
 // ==========================================================================
 
 module ptf_merge

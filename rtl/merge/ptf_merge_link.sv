@@ -35,12 +35,12 @@ module ptf_merge_link (
   logic [4:0]  word;
   logic [4:0]  last_word;
   logic [2:0]  queue_count;
-  logic        fly1_valid;
-  logic        fly1_header;
-  logic        fly1_sram;
-  logic        fly2_valid;
-  logic        fly2_header;
-  logic        fly2_sram;
+  logic        access_valid;
+  logic        access_header;
+  logic        access_sram;
+  logic        capture_valid;
+  logic        capture_header;
+  logic        capture_sram;
   logic [46:0] header;
   logic [51:0] ram0_word;
   logic [51:0] ram1_word;
@@ -51,7 +51,7 @@ module ptf_merge_link (
   logic        issue_header;
   logic        issue_word;
 
-  assign queued = queue_count + {2'b00, fly1_valid} + {2'b00, fly2_valid};
+  assign queued = queue_count + {2'b00, access_valid} + {2'b00, capture_valid};
   assign space = queued < 3'(QUEUE_DEPTH);
   assign waiting = read_seq != drain_seq;
 
@@ -69,8 +69,8 @@ module ptf_merge_link (
     if (!rst_n) begin
       sending <= 1'b0;
       read_seq <= '0;
-      fly1_valid <= 1'b0;
-      fly2_valid <= 1'b0;
+      access_valid <= 1'b0;
+      capture_valid <= 1'b0;
     end else begin
       if (issue_header) begin
         sending <= 1'b1;
@@ -83,18 +83,18 @@ module ptf_merge_link (
           read_seq <= read_seq + 5'd1;
         end
       end
-      fly1_valid <= issue_header | issue_word;
-      fly2_valid <= fly1_valid;
+      access_valid <= issue_header | issue_word;
+      capture_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_header)
       header <= {head_dropped, head_count, head_time};
-    fly1_header <= issue_header;
-    fly1_sram <= read_seq[0];
-    fly2_header <= fly1_header;
-    fly2_sram <= fly1_sram;
+    access_header <= issue_header;
+    access_sram <= read_seq[0];
+    capture_header <= access_header;
+    capture_sram <= access_sram;
   end
 
   // SRAM outputs go straight into registers
@@ -115,8 +115,8 @@ module ptf_merge_link (
   logic                         pop;
 
   always_ff @(posedge clk) begin
-    if (fly2_valid)
-      queue[queue_write] <= fly2_header ? {1'b1, 5'b00000, header} : {1'b0, fly2_sram ? ram1_word : ram0_word};
+    if (capture_valid)
+      queue[queue_write] <= capture_header ? {1'b1, 5'b00000, header} : {1'b0, capture_sram ? ram1_word : ram0_word};
   end
 
   // evt_ready drives the link register enable and the queue read directly,
@@ -132,11 +132,11 @@ module ptf_merge_link (
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (fly2_valid)
+      if (capture_valid)
         queue_write <= queue_write + 2'd1;
       if (pop)
         queue_read <= queue_read + 2'd1;
-      queue_count <= queue_count + {2'b00, fly2_valid} - {2'b00, pop};
+      queue_count <= queue_count + {2'b00, capture_valid} - {2'b00, pop};
     end
   end
 

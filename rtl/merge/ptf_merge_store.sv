@@ -29,7 +29,7 @@ module ptf_merge_store (
 );
 
   // Staging places are counted modulo 128 so that a full buffer differs from
-  // an empty one. Events are numbered modulo 32; event k uses SRAM k mod 2,
+  // an empty one. Events are numbered modulo 32, and event k uses SRAM k mod 2,
   // slot (k / 2) mod 8.
 
   // A tentative event has room while at most six places of older events wait
