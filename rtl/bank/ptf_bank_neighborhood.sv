@@ -105,6 +105,7 @@ module ptf_bank_neighborhood
   logic [GROUPS-1:0] flag_clk;
   logic [GROUPS-1:0] mask_now;
   logic [CELLS-1:0]  above;
+  logic [CELLS-1:0]  sum_nonzero;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int GROUP_ROW    = group / GROUP_GRID;
@@ -119,6 +120,7 @@ module ptf_bank_neighborhood
     logic from_east;
     logic from_south;
     logic group_above;
+    logic group_active_q;
     logic [7:0] run_q;
     logic run_enable;
     logic run_clk;
@@ -178,9 +180,15 @@ module ptf_bank_neighborhood
       .gated_clk   (flag_clk[group])
     );
 
-    // Persistence count and mask
+    // Persistence count and mask. The run gate opens on any nonzero sum or a
+    // zero threshold, which covers every cycle above threshold and keeps the
+    // compares off the gate enable.
+    always_ff @(posedge sum_clk[group]) begin
+      group_active_q <= |(sum_nonzero & MEMBERS);
+    end
+
     assign group_above = |(above & MEMBERS);
-    assign run_enable  = group_above | (run_q != '0) | !rst_n;
+    assign run_enable  = group_active_q | (threshold == '0) | (run_q != '0) | !rst_n;
     assign mask_now[group] = (mask_limit != '0) & (run_q > mask_limit);
 
     ptf_clock_gate u_run_gate (
@@ -241,11 +249,15 @@ module ptf_bank_neighborhood
     localparam int COLUMN = x % GRID;
     localparam int GROUP  = group_of(ROW, COLUMN);
 
+    logic [SUM_W-1:0] sum_next;
     logic [SUM_W-1:0] sum_q;
     logic             pass_q;
 
+    assign sum_next       = SUM_W'(row_sum[ROW][COLUMN]) + SUM_W'(row_sum[ROW+1][COLUMN]) + SUM_W'(row_sum[ROW+2][COLUMN]);
+    assign sum_nonzero[x]   = (sum_next != '0);
+
     always_ff @(posedge sum_clk[GROUP]) begin
-      sum_q <= SUM_W'(row_sum[ROW][COLUMN]) + SUM_W'(row_sum[ROW+1][COLUMN]) + SUM_W'(row_sum[ROW+2][COLUMN]);
+      sum_q <= sum_next;
     end
 
     assign above[x] = COMPARE_W'(sum_q) >= COMPARE_W'(threshold);

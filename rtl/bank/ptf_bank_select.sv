@@ -34,15 +34,19 @@ module ptf_bank_select
   logic [LANES-1:0]            lane_pass;
   logic [LANES-1:0][HIT_W-1:0] lane_hit;
 
+  // The hit words load on lane valid, so the 256-to-1 select stays off the
+  // clock gate enable.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic             lane_valid;
     logic             lane_clk;
     logic [HIT_W-1:0] hit_q;
 
-    assign lane_pass_next[lane] = delayed_valid[lane] & read_filled & pass[delayed_hit[lane][TS_W +: ADDR_W]];
+    assign lane_valid           = delayed_valid[lane] & read_filled;
+    assign lane_pass_next[lane] = lane_valid & pass[delayed_hit[lane][TS_W +: ADDR_W]];
 
     ptf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (lane_pass_next[lane]),
+      .enable      (lane_valid),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
@@ -54,7 +58,6 @@ module ptf_bank_select
     assign lane_hit[lane] = hit_q;
   end
 
-  // The delay memory starts random, so only lanes that passed are loaded
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_pass <= '0;
@@ -127,14 +130,19 @@ module ptf_bank_select
 
   for (genvar stage = 0; stage <= OUTPUT_STAGES; stage++) begin : g_stage
     logic [SURV_LANES-1:0]            valid_in;
+    logic [SURV_LANES-1:0]            load;
     logic [SURV_LANES-1:0][HIT_W-1:0] hit_in;
     logic [SURV_LANES-1:0]            valid_q;
 
+    // The first stage loads on any passing lane, which keeps the timestamp
+    // compares off its clock gate enables.
     if (stage == 0) begin : g_chosen
       assign valid_in = chosen_valid;
+      assign load     = {SURV_LANES{chosen_valid[0]}};
       assign hit_in   = chosen_hit;
     end else begin : g_delayed
       assign valid_in = stage_valid[stage-1];
+      assign load     = valid_in;
       assign hit_in   = stage_hit[stage-1];
     end
 
@@ -155,7 +163,7 @@ module ptf_bank_select
 
       ptf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (valid_in[lane]),
+        .enable      (load[lane]),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
       );
