@@ -209,7 +209,7 @@ The header word has the fields below.
 Bits    Field     Content
 ======= ========= ===========================================================
 63:56   MARKER    0xA5
-55:48   DROPPED   Events dropped since the previous header, saturating at 255
+55:48   DROPPED   Events dropped since the previous stored event, at most 255
 47      Reserved  0
 46:40   COUNT     Photons in the event, 1 to 64
 39:32   Reserved  0

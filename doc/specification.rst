@@ -212,11 +212,15 @@ and the next batch is 1095, 1101, 1102, 1103, 1104. 1095 makes ``n = 2``.
 
 An event keeps its first 64 photons, starting with the photon that set ``F``.
 When a photon becomes the first, the merge reserves room for a whole event:
-64 places in the staging buffer and one event slot in the SRAMs. When there is
-no room, the state still runs as above, and an event that opens without room
-is dropped whole and counted in ``EVENTS_DROPPED`` and in the next header's
-``DROPPED`` field. An event is never stored without its first photon or with
-fewer photons than it collected.
+64 places in the staging buffer and one event slot in the SRAMs. Where that
+room is missing, it is checked again in every batch while the first is held,
+because the held photons stay in the staging buffer and older photons drain
+meanwhile. When there is still no room at the open, the state runs on as
+above, and the event is dropped whole. It is counted in ``EVENTS_DROPPED`` and
+in the ``DROPPED`` field of the next stored event's header, which counts the
+events dropped since the previous stored event in open order. An event is
+never stored without its first photon or with fewer photons than it
+collected. ``EVENTS_SENT`` counts the events that open with room.
 
 The staging buffer holds 64 photons in flip-flops. It takes up to eight
 photons a cycle and drains two a cycle as one word into the two
@@ -229,6 +233,9 @@ since then, always has room.
 
 4.4 Event link
 --------------
+
+A change of ``W``, ``N`` or ``CLOSE`` applies from the cycle in which the core
+captures it, so the batches around a change may follow either value.
 
 Events leave in the order in which they opened, each as a header and its photon
 words (interface document, section 5). ``evt_ready`` drives the link register
