@@ -146,8 +146,9 @@ The ring and delay memories are SRAMs, which keep their contents through a
 core reset and power up random. After each core reset a fill counter forces
 the rows read back from the ring, and the valid bits read back from the delay
 memory, to zero until all 64 addresses have been written once. The window
-therefore starts empty at count cycle 0, the first cycle with ``hit_ready``
-high, and no hit accepted before a reset leaves the bank after it.
+therefore starts empty at count cycle 0, the first cycle after the bank leaves
+reset (the first with ``hit_ready`` high when the bank is enabled), and no hit
+accepted before a reset leaves the bank after it.
 
 3.7 Clock gating
 ----------------
