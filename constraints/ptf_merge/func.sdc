@@ -5,6 +5,6 @@
 set core_period  888.9
 set scan_enable  0
 set test_enable  0
-set scan_budget  350
+set scan_budget  450
 
 source [file join [file dirname [info script]] ptf_merge.sdc]
