@@ -60,7 +60,6 @@ reason = "every level has the same test pins, and only the top reads test_mode, 
 
 [[timing.port]]
 name      = "hit_*"
-modes     = ["func"]
 input_ns  = [-0.015, 0.390]
 output_ns = [-0.015, 0.390]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -68,42 +67,69 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "edge_*_out"
-modes     = ["func"]
 output_ns = [-0.030, 0.490]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "edge_*_in"
-modes     = ["func"]
 input_ns  = [-0.030, 0.490]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "surv_*"
-modes     = ["func"]
 output_ns = [-0.030, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "sts_*"
-modes     = ["func"]
 output_ns = [-0.030, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "rst_n"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [-0.015, 0.450]
+output_ns = [-0.015, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift", "capture"]
+input_ns  = [-0.015, 3.350]
+output_ns = [-0.015, 3.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [-0.015, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift", "capture"]
+input_ns  = [-0.015, 3.350]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4

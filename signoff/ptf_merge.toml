@@ -69,21 +69,18 @@ reason = "the spare status bit stays low until the first late change drives it"
 
 [[timing.port]]
 name      = "surv_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "time_count"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "evt_*"
-modes     = ["func"]
 input_ns  = [-0.015, 0.530]
 output_ns = [-0.015, 0.530]
 driver    = "BUFx4_ASAP7_75t_R"
@@ -91,21 +88,51 @@ load_ff   = 4
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "sts_*"
-modes     = ["func"]
 output_ns = [-0.030, 0.480]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
 name      = "rst_n"
-modes     = ["func"]
 input_ns  = [0.0, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [-0.015, 0.450]
+output_ns = [-0.015, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift", "capture"]
+input_ns  = [-0.015, 3.350]
+output_ns = [-0.015, 3.350]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [-0.015, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["shift", "capture"]
+input_ns  = [-0.015, 3.350]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4

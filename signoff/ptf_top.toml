@@ -92,3 +92,76 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in[10]", "scan_in[11]", "scan_out[10]", "scan_out[11]"]
 stage  = "layout"
 reason = "the top's clk and ring_clk chains are stitched after placement, and the partition chains come stitched in their blocks"
+
+# --------------------------------------------------------------------------
+# Port budgets in the test modes and port drivers
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "hit_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "time_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.360]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.0]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
