@@ -15,9 +15,9 @@ set_dont_use $dont_use_cells
 
 source $flow_dir/$level/floorplan.tcl
 place_taps $tap_distance $sram_halo_x $sram_halo_y
-report_floorplan_figures $build_dir/reports/2_floorplan_synth.txt
+report_floorplan_figures $build_dir/reports/2_floorplan_synth.figures
 
 scan_swap
-report_floorplan_figures $build_dir/reports/2_floorplan.txt
+report_floorplan_figures $build_dir/reports/2_floorplan.figures
 
 save_stage 2_floorplan

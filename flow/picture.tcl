@@ -9,4 +9,7 @@ foreach file [lef_files $place_flavours] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# Supply nets hide the cells at this scale
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_FILE)

@@ -67,6 +67,10 @@ set dont_use_cells {
 # from then on.
 set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7*}]
 
+# Partitions route on M2 to M6 and carry their supply pins on M6.
+set routing_layers  M2-M6
+set top_layer       M6
+
 set tap_master      TAPCELL_ASAP7_75t_R
 set tie_high        {TIEHIx1_ASAP7_75t_R H}
 set tie_low         {TIELOx1_ASAP7_75t_R L}

@@ -110,7 +110,7 @@ proc scan_stitch {chain_count band avoid_last chain_file} {
                 set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
                 [$inst findITerm QN] connect $previous
             }
-            puts $channel "$chain [$inst getName]"
+            puts $channel [list $chain [$inst getName]]
         }
 
         # scan_out is tied low in the RTL; its tie cell is dropped

@@ -24,6 +24,7 @@ proc load_stage {db_file} {
     read_sdc $sdc_file
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
+    set_routing_layers -signal $::routing_layers -clock $::routing_layers
 }
 
 proc save_stage {name} {

@@ -7,10 +7,14 @@
 # --------------------------------------------------------------------------
 
 set core_utilization 0.46
-set core_width       114.048
-set core_height       86.400
+set core_width       127.008
+set core_height       95.040
 set margin_x           0.864
 set margin_y           1.080
+
+# Core shape: the first outline's 114 by 86 um
+set core_shape       aspect
+set core_aspect      [expr {114.0 / 86.0}]
 
 # --------------------------------------------------------------------------
 # SRAM row
@@ -23,6 +27,25 @@ set sram_channel     10.800
 set sram_halo_x       1.080
 set sram_halo_y       0.540
 set channel_density  50
+set sram_orientations {MY R0}
+
+# --------------------------------------------------------------------------
+# Pin sides
+# --------------------------------------------------------------------------
+
+set pin_sides {
+    hit_*           north
+    edge_east_*     east
+    edge_corner_*   east
+    edge_south_*    south
+    surv_*          south
+    cfg_*           south
+    sts_*           south
+    clk             south
+    rst_n           south
+    scan_*          south
+    test_mode       south
+}
 
 # --------------------------------------------------------------------------
 # Taps and scan
@@ -31,7 +54,7 @@ set channel_density  50
 set tap_distance     25
 set scan_chains      2
 set scan_band        5.4
-set sync_first_stage {*sync*meta*}
+set sync_first_stage {*.meta*}
 
 # --------------------------------------------------------------------------
 # Placement

@@ -7,10 +7,17 @@
 # --------------------------------------------------------------------------
 
 set core_utilization 0.50
-set core_width        49.248
-set core_height      187.920
 set margin_x           0.864
 set margin_y           1.080
+
+# The core is as tall as two bank dies and the 12 um channel between them,
+# less its own margins, so its width follows from the utilization.
+set bank [interp create]
+$bank eval [list source [file join [file dirname [info script]] .. ptf_bank setup.tcl]]
+set core_shape  height
+set core_height [expr {2 * ([$bank eval {set core_height}] + 2 * [$bank eval {set margin_y}]) + 12.0 - 2 * $margin_y}]
+interp delete $bank
+set core_width   50.976
 
 # --------------------------------------------------------------------------
 # SRAM column
@@ -22,6 +29,23 @@ set sram_halo_x       1.080
 set sram_halo_y       0.540
 set channel_width    10.800
 set channel_density  50
+set sram_orientations {R0}
+
+# --------------------------------------------------------------------------
+# Pin sides
+# --------------------------------------------------------------------------
+
+set pin_sides {
+    surv_*          west
+    clk             west
+    rst_n           west
+    scan_*          west
+    test_mode       west
+    evt_*           east
+    time_count*     east
+    cfg_*           east
+    sts_*           east
+}
 
 # --------------------------------------------------------------------------
 # Taps and scan
@@ -30,7 +54,7 @@ set channel_density  50
 set tap_distance     25
 set scan_chains      2
 set scan_band        5.4
-set sync_first_stage {*sync*meta*}
+set sync_first_stage {*.meta*}
 
 # --------------------------------------------------------------------------
 # Placement
