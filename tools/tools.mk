@@ -26,3 +26,14 @@ run_synth = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 \
           || { tail -30 $(2); exit 1; }
+
+# $(call run_check,SCRIPT,LOG): prints the check's verdict lines
+run_check = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1; \
+            status=$$?; grep -E '^(PASS|FAIL|check_flow)' $(2); exit $$status
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# $(call run_equiv,LEVEL,NETLIST,WORK,RTL)
+run_equiv = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)

@@ -1,0 +1,69 @@
+#!/bin/sh
+# ==========================================================================
+# equiv.sh  Equivalence of a layout netlist with the RTL
+# ==========================================================================
+#
+# equiv.sh LEVEL NETLIST WORK THREADS RTL...
+
+set -eu
+level=$1
+netlist=$2
+work=$3
+threads=$4
+shift 4
+
+rm -rf "$work"
+mkdir -p "$work/ref" "$work/net"
+work=$(realpath "$work")
+libs=$(FLOW_HOME=$FLOW_HOME tclsh <<TCL
+source flow/lib/platform.tcl
+puts [join [concat [liberty_files SS \$place_flavours] [macro_liberty_files]]]
+TCL
+)
+
+# Reference without the scan outputs, which the RTL ties low
+lib_flags=""
+for lib in $libs; do
+    lib_flags="$lib_flags --lib $lib"
+done
+gatesyn ref --top "$level" $lib_flags --remove-port scan_out \
+    --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" "$@" > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 1; }
+
+# Netlist copy with the scan outputs made inner wires
+python3 - "$netlist" "$work/net/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head_end = text.index(');')
+head = re.sub(r',\s*scan_out\b', '', text[:head_end])
+head = re.sub(r'\bscan_out\s*,\s*', '', head)
+body = re.sub(r'^(\s*)output(\s+\[\d+:0\])?\s+scan_out;', r'\1wire\2 scan_out;', text[head_end:], flags=re.M)
+open(sys.argv[2], 'w').write(head + body)
+PY
+cp -r "$(dirname "$netlist")/synth_stages" "$work/stages"
+
+lib_list=$(echo $libs | sed "s/ /', '/g")
+cat > "$work/job.yaml" <<YAML
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: ['$lib_list']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 3
+hints: ['stages']
+budget_wall_s: 600
+threads: $threads
+report_json: 'report.json'
+YAML
+
+cd "$work"
+eqcheck --config job.yaml > equiv.log 2>&1 && status=0 || status=$?
+tail -5 equiv.log
+exit $status
