@@ -63,6 +63,11 @@ what   = "constant_output"
 names  = ["sts_spare"]
 reason = "the spare status bit stays low until the first late change drives it"
 
+[[allow]]
+what   = "constant_output"
+names  = ["evt_data[59]", "evt_data[60]", "evt_data[62]"]
+reason = "these bits are 0 in the header marker 0xA5 and reserved in every photon field, so no link word sets them"
+
 # --------------------------------------------------------------------------
 # Port budgets, derived from the top budgets in doc/timing_budget.rst
 # --------------------------------------------------------------------------
