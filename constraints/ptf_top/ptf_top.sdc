@@ -103,12 +103,16 @@ if {$test_enable} {
 # Crossings between clk and ring_clk
 # --------------------------------------------------------------------------
 
-# The configuration and status handshakes pass levels through two-stage
-# synchronizers and capture held shadow words. The bound keeps every word
-# settled within one core cycle, ahead of the synchronized request. It is the
-# same in the test modes because the layout is.
+# Both handshake requests and the configuration shadow word reach the core.
+# Each level passes a two-stage synchronizer, and the shadow is captured only
+# after the synchronized request, so a word that settles within one core cycle
+# is stable when taken. The bound stays in the test modes with the layout.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
+# Acknowledge and refresh levels and the status shadow word return to the
+# ring in the same way, under the same bound
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # Hold has no meaning between unrelated clocks, and the bound above remains
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold has no meaning between unrelated clocks, and the bound above remains
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
