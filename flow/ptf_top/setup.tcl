@@ -1,0 +1,100 @@
+# ==========================================================================
+# setup.tcl  ptf_top partitions, margins and object names
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Partition views
+# --------------------------------------------------------------------------
+
+set partitions {ptf_bank ptf_merge}
+
+foreach partition $partitions {
+    set view_dir [file join [file dirname $build_dir] $partition views]
+    read_lef     $view_dir/$partition.lef
+    read_liberty $view_dir/${partition}_SS.lib
+}
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+set die_aspect       1.6
+set edge_strip      10.0
+set channel_limit   12.0
+set margin_x         0.864
+set margin_y         1.080
+
+set bank_instances {
+    u_bank_nw  R0
+    u_bank_ne  MY
+    u_bank_sw  MX
+    u_bank_se  R180
+}
+set merge_instance   u_merge
+
+# Rows stop short of the partitions by this much, which keeps the space in
+# front of their pins free for the top's wires.
+set block_halo_x     1.080
+set block_halo_y     1.080
+
+# --------------------------------------------------------------------------
+# Die pins
+# --------------------------------------------------------------------------
+
+# Edge of each port group, in the order in which the groups are placed
+set pin_sides {
+    hit_nw_*        north
+    hit_ne_*        north
+    hit_sw_*        south
+    hit_se_*        south
+    evt_*           east
+    ring_*          east
+    time_*          west
+    clk             west
+    rst_n           west
+    scan_*          west
+    test_mode       west
+}
+set pin_step         0.192
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# The top routes over the partitions on M7, which they leave free.
+set routing_layers   M2-M7
+set top_layer        M7
+
+# --------------------------------------------------------------------------
+# Taps and scan
+# --------------------------------------------------------------------------
+
+set tap_distance     25
+set scan_band        5.4
+set sync_first_stage {*.meta*}
+set reset_sync_flop  DFFASRHQNx1_ASAP7_75t_*
+
+# Chain of each top clock, by scan port index
+set scan_chains {
+    10  clk
+    11  ring_clk
+}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density    0.50
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set pdn_m5_pitch     5.400
+set pdn_m5_offset    2.700
+set pdn_m6_pitch     5.400
+set pdn_m6_offset    2.700
+set pdn_m7_width     0.544
+set pdn_m7_spacing   0.096
+set pdn_m7_pitch    10.800
+set pdn_m7_offset    5.400
