@@ -1,0 +1,88 @@
+# ==========================================================================
+# rules.mk  ptf_top stages and partition views
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Partition views
+# --------------------------------------------------------------------------
+
+# The views come from the placed partitions until the routed ones exist.
+VIEW_STAGE   ?= 4_place
+view_corners := SS TT FF
+partitions   := ptf_bank ptf_merge
+
+# $(call view_rules,LEVEL,CORNER)
+define view_rules
+$$($(1)_dir)/views/$(2).stamp: $$($(1)_dir)/$(VIEW_STAGE).odb FORCE
+	@$(stamp) $$@ $(VIEW_STAGE) -- $$< $$(wildcard constraints/$(1)/*.sdc) flow/views.tcl flow/lib/platform.tcl
+$$($(1)_dir)/views/$(1)_$(2).lib $(if $(filter SS,$(2)),$$($(1)_dir)/views/$(1).lef $$($(1)_dir)/views/$(1).v) &: \
+        $$($(1)_dir)/views/$(2).stamp
+	$$($(1)_env) VIEW_CORNER=$(2) VIEW_STAGE=$(VIEW_STAGE) $$(call run_pnr,flow/views.tcl,$$($(1)_dir)/views/$(2).log)
+endef
+
+$(foreach level,$(partitions),$(foreach corner,$(view_corners),$(eval $(call view_rules,$(level),$(corner)))))
+
+view_files := $(foreach level,$(partitions),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level).v \
+                  $(foreach corner,$(view_corners),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+slow_views := $(foreach level,$(partitions),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_SS.lib)
+
+.PHONY: views
+views: $(view_files)
+
+# --------------------------------------------------------------------------
+# Top stages
+# --------------------------------------------------------------------------
+
+ptf_top_dir  := $(BUILD)/ptf_top
+ptf_top_rtl  ?= $(rtl_common) $(sort $(wildcard rtl/top/*.sv))
+ptf_top_sdc  ?= constraints/ptf_top/func.sdc
+ptf_top_flow := $(flow_lib) $(sort $(wildcard flow/ptf_top/*.tcl)) $(slow_views)
+ptf_top_env   = LEVEL=ptf_top BUILD_DIR=$(ptf_top_dir) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(ptf_top_sdc)
+
+.PHONY: ptf_top-synth ptf_top-floorplan ptf_top-pdn ptf_top-global ptf_top-place ptf_top-picture
+ptf_top-synth:     $(ptf_top_dir)/synth.v
+ptf_top-floorplan: $(ptf_top_dir)/2_floorplan.odb
+ptf_top-pdn:       $(ptf_top_dir)/3_pdn.odb
+ptf_top-global:    $(ptf_top_dir)/4_1_global.odb
+ptf_top-place:     $(ptf_top_dir)/4_place.odb
+ptf_top-picture:   $(ptf_top_dir)/4_place.png
+
+# The top reads the partitions as cells of their slow views.
+$(ptf_top_dir)/synth.stamp: $(slow_views) FORCE
+	@$(stamp) $@ ptf_top -- $(ptf_top_rtl) $(ptf_top_sdc) tools/synth_top.tcl flow/lib/platform.tcl $(slow_views)
+$(ptf_top_dir)/synth.v: private synth_script := tools/synth_top.tcl
+$(ptf_top_dir)/synth.v: private export SYNTH_VIEWS := $(filter %.lib,$(slow_views))
+$(ptf_top_dir)/synth.v: $(ptf_top_dir)/synth.stamp
+	@mkdir -p $(ptf_top_dir)/reports
+	$(call run_synth,ptf_top,$(ptf_top_rtl),$(ptf_top_sdc),$(ptf_top_dir),)
+
+$(ptf_top_dir)/2_floorplan.stamp: $(ptf_top_dir)/synth.v FORCE
+	@$(stamp) $@ -- $< $(ptf_top_sdc) flow/top_floorplan.tcl $(ptf_top_flow)
+$(ptf_top_dir)/2_floorplan.odb: $(ptf_top_dir)/2_floorplan.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_floorplan.tcl,$(ptf_top_dir)/2_floorplan.log)
+
+$(ptf_top_dir)/3_pdn.stamp: $(ptf_top_dir)/2_floorplan.odb FORCE
+	@$(stamp) $@ -- $< flow/top_pdn.tcl $(ptf_top_flow)
+$(ptf_top_dir)/3_pdn.odb: $(ptf_top_dir)/3_pdn.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_pdn.tcl,$(ptf_top_dir)/3_pdn.log)
+
+$(ptf_top_dir)/4_1_global.stamp: $(ptf_top_dir)/3_pdn.odb FORCE
+	@$(stamp) $@ -- $< $(ptf_top_sdc) flow/top_global_place.tcl $(ptf_top_flow)
+$(ptf_top_dir)/4_1_global.odb: $(ptf_top_dir)/4_1_global.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_global_place.tcl,$(ptf_top_dir)/4_1_global.log)
+
+# Repair and detailed placement are the partitions' own stage script.
+$(ptf_top_dir)/4_place.stamp: $(ptf_top_dir)/4_1_global.odb FORCE
+	@$(stamp) $@ -- $< $(ptf_top_sdc) flow/place.tcl $(ptf_top_flow)
+$(ptf_top_dir)/4_place.odb: $(ptf_top_dir)/4_place.stamp
+	$(ptf_top_env) $(call run_pnr,flow/place.tcl,$(ptf_top_dir)/4_place.log)
+
+$(ptf_top_dir)/4_place.png: $(ptf_top_dir)/4_place.odb flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(ptf_top_dir) PICTURE_DEF=$(ptf_top_dir)/4_place.def \
+	PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/top_picture.tcl \
+	    > $(ptf_top_dir)/picture.log 2>&1 || { tail -20 $(ptf_top_dir)/picture.log; exit 1; }
+
+clean: clean-ptf_top
+.PHONY: clean-ptf_top
+clean-ptf_top:
+	rm -rf $(ptf_top_dir) $(foreach level,$(partitions),$(BUILD)/$(level)/views)
