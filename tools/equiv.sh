@@ -57,8 +57,9 @@ clock: ['clk']
 constants: {scan_en: 0}
 reset: {rst_n: 0}
 reset_cycles: 3
+unset_registers: chosen_after_reset
 hints: ['stages']
-budget_wall_s: 600
+budget_wall_s: 300
 threads: $threads
 report_json: 'report.json'
 YAML
