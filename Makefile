@@ -83,7 +83,7 @@ $$($(1)_dir)/4_place.odb: $$($(1)_dir)/4_place.stamp
 
 $$($(1)_dir)/4_place.png: $$($(1)_dir)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$$($(1)_dir)/4_place.def \
-	PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.1 openroad -exit -no_splash -no_init flow/picture.tcl \
+	PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/picture.tcl \
 	    > $$($(1)_dir)/picture.log 2>&1 || { tail -20 $$($(1)_dir)/picture.log; exit 1; }
 endef
 

@@ -28,5 +28,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_place
 
+# Congestion estimate for the record; the routing stage routes anew
+global_route -verbose -allow_congestion -congestion_report_file $build_dir/reports/4_place_congestion.rpt
+
 save_stage 4_place
 write_verilog -remove_cells [list $tap_master] $build_dir/4_place.v
