@@ -103,3 +103,5 @@ FORCE:
 
 clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+include flow/ptf_top/rules.mk
