@@ -39,7 +39,7 @@ Clock crossings (888.9 ps bound)                318.6
 Hold, ``hit_*_data`` to bank inputs             -1.6
 =============================================== ============
 
-The picture ``doc/images/ptf_top_place.png`` is this placement, drawn by
+The picture ``ptf_top_place.png`` is this placement, drawn by
 ``make ptf_top-picture`` with the layers hidden so that the cells show.
 
 The clk chain (``scan_in[10]``) holds 449 flops and the ring_clk chain
