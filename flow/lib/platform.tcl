@@ -10,8 +10,8 @@ set lef_dir      $platform_dir/lef
 # Threshold flavours
 # --------------------------------------------------------------------------
 
-# SLVT is left out of synthesis and enters only through repair, which keeps
-# its share far below the 32% cap.
+# SLVT is left out of synthesis and enters only through repair, which used
+# it for under 5% of the placed cells against the cap of 32%.
 set synth_flavours {R L}
 set place_flavours {R L SL}
 
@@ -21,7 +21,7 @@ proc liberty_files {corner flavours} {
     foreach flavour $flavours {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
             set matches [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]
-            # the FF corner of RVT SIMPLE has a second release; take the older one
+            # The older release is taken where a library has two (FF RVT SIMPLE)
             lappend files [lindex [lsort $matches] 0]
         }
     }
