@@ -45,7 +45,8 @@ set_input_delay  {*}$core -min -15 [get_ports {hit_valid hit_data}]
 set_output_delay {*}$core -max 390 [get_ports hit_ready]
 set_output_delay {*}$core -min -15 [get_ports hit_ready]
 
-# Edge counts to and from the neighbor banks
+# Edge counts to and from the neighbor banks. Two banks can sit 30 ps on
+# either side of the top's mean clock, so each end keeps 30 ps of hold margin.
 set_output_delay {*}$core -max 490 [get_ports {edge_east_out edge_south_out edge_corner_out}]
 set_output_delay {*}$core -min -30 [get_ports {edge_east_out edge_south_out edge_corner_out}]
 set_input_delay  {*}$core -max 490 [get_ports {edge_east_in edge_south_in edge_corner_in}]
