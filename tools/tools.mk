@@ -37,3 +37,12 @@ run_check = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) 
 
 # $(call run_equiv,LEVEL,NETLIST,WORK,RTL)
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The tree builder spends skew on data paths unless it is bounded. Sign-off
+# holds port registers to 44 ps of the mean arrival and clock pins to 60 ps
+# of slew at TT, and the slew limit is set at SS to leave room.
+export CTS_ARGS := -max_skew 25 -max_sink_slew 60
