@@ -53,8 +53,8 @@ module ptf_merge_trigger (
   // Loop registers
   // ------------------------------------------------------------------------
 
-  // The loop runs on a leaf of its own that is never gated, so that later
-  // registers beside it can join that leaf.
+  // The loop runs on the free clock, so that the tree's leaves beside it
+  // stay ungated for registers added there later.
   logic            loop_clk;
   trigger_state_t  state;
   logic            held_source;
@@ -66,12 +66,7 @@ module ptf_merge_trigger (
   logic [15:0]     first_time;
   logic [15:0]     first_bound;
 
-  ptf_clock_gate u_loop_gate (
-    .clk         (clk),
-    .enable      (1'b1),
-    .test_enable (scan_en),
-    .gated_clk   (loop_clk)
-  );
+  assign loop_clk = clk;
 
   // ------------------------------------------------------------------------
   // E6 batch register and cross flags
