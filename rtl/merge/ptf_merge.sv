@@ -123,7 +123,6 @@ module ptf_merge
   ptf_merge_trigger u_trigger (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .close_batches (close_batches),
     .age_batches   (age_batches),
     .window        (window),

@@ -5,7 +5,6 @@
 module ptf_merge_trigger (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic [7:0]           close_batches,
   input  logic [9:0]           age_batches,
   input  logic [14:0]          window,
