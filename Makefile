@@ -18,13 +18,34 @@ ptf_merge_sdc ?= constraints/ptf_merge/func.sdc
 ptf_bank_defines  ?=
 ptf_merge_defines ?=
 
-flow_lib := $(sort $(wildcard flow/lib/*.tcl))
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The SRAM abstracts have no layout in the platform and stay empty cells.
+platform_dir := $(FLOW_HOME)/platforms/asap7
+stream_lefs  := $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,R L SL,$(platform_dir)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(platform_dir)/lef/fakeregfile_64x64.lef $(platform_dir)/lef/fakeram_256x64.lef
+stream_cells := $(foreach flavour,R L SL,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# $(call run_stream,DEF,GDS,LOG)
+run_stream = klayout -zz -r flow/stream.py -rd def_file=$(1) -rd gds_file=$(2) \
+                 -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lef_files="$(stream_lefs)" \
+                 -rd cell_gds="$(stream_cells)" -rd allow_empty='fake.*' > $(3) 2>&1 \
+             || { tail -20 $(3); exit 1; }
+
+# Placement stages do not read the libraries of the later stages
+back_lib := flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/route.tcl
+flow_lib := $(filter-out $(back_lib),$(sort $(wildcard flow/lib/*.tcl)))
 stamp    := scripts/stamp.sh
 
-.PHONY: all place floorplan ci-flow clean FORCE
+.PHONY: all place floorplan route gds ci-flow clean FORCE
 all: place
 place:     $(LEVELS:%=%-place)
 floorplan: $(LEVELS:%=%-floorplan)
+route:     $(LEVELS:%=%-final)
+gds:       $(LEVELS:%=%-gds)
 
 # --------------------------------------------------------------------------
 # Stages of one level
@@ -34,17 +55,29 @@ floorplan: $(LEVELS:%=%-floorplan)
 # every call but rewritten only on a change, and the stage depends on it.
 define level_rules
 $(1)_dir    := $(BUILD)/$(1)
-$(1)_block  := $(sort $(wildcard flow/$(1)/*.tcl))
+$(1)_block  := $(filter-out flow/$(1)/clock.tcl,$(sort $(wildcard flow/$(1)/*.tcl)))
+$(1)_back   := $$($(1)_block) flow/$(1)/clock.tcl $(flow_lib) $(back_lib)
 $(1)_sdcs    = $$(sort $$(wildcard $$(dir $$($(1)_sdc))*.sdc))
 $(1)_env     = LEVEL=$(1) BUILD_DIR=$$($(1)_dir) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$$($(1)_sdc)
 
 .PHONY: $(1)-synth $(1)-size $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-picture $(1)-check
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-final-picture $(1)-signoff
 $(1)-synth:     $$($(1)_dir)/synth.v
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn:       $$($(1)_dir)/3_pdn.odb
 $(1)-global:    $$($(1)_dir)/4_1_global.odb
 $(1)-place:     $$($(1)_dir)/4_place.odb
 $(1)-picture:   $$($(1)_dir)/4_place.png
+$(1)-cts:       $$($(1)_dir)/5_cts.odb
+$(1)-global-route: $$($(1)_dir)/6_1_global_route.odb
+$(1)-route:     $$($(1)_dir)/6_route.odb
+$(1)-final:     $$($(1)_dir)/final.odb
+$(1)-gds:       $$($(1)_dir)/final.gds
+$(1)-final-picture: $$($(1)_dir)/final.png
+
+# The whole sign-off run of the level, on its final DEF and GDS
+$(1)-signoff: $$($(1)_dir)/final.def $$($(1)_dir)/final.gds
+	signoff run signoff/$(1).toml -j $(THREADS)
 
 $(1)-size: $$($(1)_dir)/synth.v
 	$$($(1)_env) $$(call run_pnr,flow/size_core.tcl,$$($(1)_dir)/size.log)
@@ -80,6 +113,36 @@ $$($(1)_dir)/4_place.stamp: $$($(1)_dir)/4_1_global.odb FORCE
 	@$(stamp) $$@ -- $$< $$($(1)_sdcs) flow/place.tcl $(flow_lib) $$($(1)_block)
 $$($(1)_dir)/4_place.odb: $$($(1)_dir)/4_place.stamp
 	$$($(1)_env) $$(call run_pnr,flow/place.tcl,$$($(1)_dir)/4_place.log)
+
+$$($(1)_dir)/5_cts.stamp: $$($(1)_dir)/4_place.odb FORCE
+	@$(stamp) $$@ $(CTS_ARGS) -- $$< $$($(1)_sdcs) flow/cts.tcl $$($(1)_back)
+$$($(1)_dir)/5_cts.odb: $$($(1)_dir)/5_cts.stamp
+	$$($(1)_env) $$(call run_pnr,flow/cts.tcl,$$($(1)_dir)/5_cts.log)
+
+$$($(1)_dir)/6_1_global_route.stamp: $$($(1)_dir)/5_cts.odb FORCE
+	@$(stamp) $$@ -- $$< $$($(1)_sdcs) flow/global_route.tcl $$($(1)_back)
+$$($(1)_dir)/6_1_global_route.odb: $$($(1)_dir)/6_1_global_route.stamp
+	$$($(1)_env) $$(call run_pnr,flow/global_route.tcl,$$($(1)_dir)/6_1_global_route.log)
+
+$$($(1)_dir)/6_route.stamp: $$($(1)_dir)/6_1_global_route.odb FORCE
+	@$(stamp) $$@ -- $$< flow/route.tcl $$($(1)_back)
+$$($(1)_dir)/6_route.odb: $$($(1)_dir)/6_route.stamp
+	$$($(1)_env) $$(call run_pnr,flow/route.tcl,$$($(1)_dir)/6_route.log)
+
+# The final database and DEF are written before extraction, which drops
+# the router's patches.
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/6_route.odb FORCE
+	@$(stamp) $$@ -- $$< $$($(1)_sdcs) flow/finish.tcl $$($(1)_back)
+$$($(1)_dir)/final.odb $$($(1)_dir)/final.def &: $$($(1)_dir)/final.stamp
+	$$($(1)_env) $$(call run_pnr,flow/finish.tcl,$$($(1)_dir)/final.log)
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.def flow/stream.py
+	$$(call run_stream,$$<,$$@,$$($(1)_dir)/stream.log)
+
+$$($(1)_dir)/final.png: $$($(1)_dir)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$$< \
+	PICTURE_FILE=$$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/picture.tcl \
+	    > $$($(1)_dir)/final_picture.log 2>&1 || { tail -20 $$($(1)_dir)/final_picture.log; exit 1; }
 
 $$($(1)_dir)/4_place.png: $$($(1)_dir)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$$($(1)_dir)/4_place.def \
