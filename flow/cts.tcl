@@ -16,6 +16,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every switching input and its logic
+buffer_ports -inputs
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Tree
 # --------------------------------------------------------------------------
 
@@ -31,7 +39,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tool_args
 
-attach_macro_clocks $detached
+attach_macro_clocks $detached $macro_clock_buffer
 detailed_placement
 check_placement
 

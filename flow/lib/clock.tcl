@@ -69,20 +69,29 @@ proc register_leaf_nets {root} {
     return $leaves
 }
 
-# Each SRAM takes the leaf net whose buffer stands nearest its clock pins.
-proc attach_macro_clocks {detached} {
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest its
+# clock pins, driven from the same net, so it is clocked with the registers
+# at that leaf. A clock pin is 25 fF, and two SRAMs on one leaf took its
+# slew to 97 ps at TT.
+proc attach_macro_clocks {detached buffer} {
     set block [ord::get_db_block]
     set roots [lsort -unique [lmap item $detached { lindex $item 2 }]]
+    set count 0
     foreach root_name $roots {
         set leaves [register_leaf_nets [$block findNet $root_name]]
         if {![llength $leaves]} {
             error "clock: no register leaf below $root_name"
         }
+        set macros {}
         foreach item $detached {
             lassign $item inst_name pin net_name
-            if {$net_name ne $root_name} continue
-            set iterm [[$block findInst $inst_name] findITerm $pin]
-            lassign [$iterm getAvgXY] found x y
+            if {$net_name eq $root_name} {
+                dict lappend macros $inst_name $pin
+            }
+        }
+        dict for {inst_name pins} $macros {
+            set inst [$block findInst $inst_name]
+            lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
             set best ""
             set best_distance 0
             foreach leaf $leaves {
@@ -93,8 +102,17 @@ proc attach_macro_clocks {detached} {
                     set best_distance $distance
                 }
             }
-            $iterm connect $best
-            puts [format "Clock: %s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] [microns $best_distance]]
+            set leaf_buffer [[net_driver $best] getInst]
+            set parent [[lindex [lmap term [$leaf_buffer getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet]
+            foreach pin $pins {
+                [$inst findITerm $pin] connect $parent
+            }
+            lassign [$leaf_buffer getLocation] buffer_x buffer_y
+            insert_buffer -load_pins [lmap pin $pins { string cat $inst_name / $pin }] -buffer_cell $buffer \
+                -buffer_name sram_clock_$count -net_name sram_clock_net_$count \
+                -location [list [microns $buffer_x] [microns $buffer_y]]
+            puts [format "Clock: %s on a buffer beside %s, %.1f um away" $inst_name [$leaf_buffer getName] [microns $best_distance]]
+            incr count
         }
     }
 }

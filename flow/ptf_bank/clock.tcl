@@ -12,6 +12,7 @@ set clock_cluster_size     24
 set clock_cluster_diameter 30
 set clock_wire_layer       M5
 set clock_routing_layers   M4-M6
+set macro_clock_buffer     BUFx16f_ASAP7_75t_L
 set macro_clock_pins       {rclk wclk}
 
 # --------------------------------------------------------------------------
