@@ -1,0 +1,229 @@
+# ==========================================================================
+# signoff.mk  Sign-off runs of every level and the own checks
+# ==========================================================================
+
+signoff_levels := ptf_bank ptf_merge ptf_top
+timing_modes   := func shift capture
+checks_dir     := $(BUILD)/checks
+results_dir    := $(checks_dir)/results
+CHECK_THREADS  ?= 3
+SIGNOFF_JOBS   ?= 4
+
+# Partition views for the top come from the routed partitions here
+SIGNOFF_VIEW_STAGE ?= final
+
+# --------------------------------------------------------------------------
+# ECO hook
+# --------------------------------------------------------------------------
+
+# The ECO rules add the files that each revision builds (its GDS and views)
+# to ECO_TARGETS, and its sign-off configurations, in the order in which
+# they must run, to ECO_SIGNOFF (eco1 merge and top, then eco2 bank).
+ECO_TARGETS ?=
+ECO_SIGNOFF ?=
+
+# --------------------------------------------------------------------------
+# Inputs of the own checks
+# --------------------------------------------------------------------------
+
+# Every level is judged at its final stage. STAGE_<level> names an earlier
+# stage for a trial, and the checks then fail where parasitics are missing.
+stage_of   = $(or $(STAGE_$(1)),final)
+netlist_of = $(BUILD)/$(1)/$(call stage_of,$(1)).v
+
+cell_models := $(checks_dir)/cells/asap7_cells.v
+sram_models := models/fakeregfile_64x64.sv models/fakeram_256x64.sv
+top_rtl     := $(rtl_common) $(sort $(wildcard rtl/bank/*_pkg.sv)) \
+               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/bank/*.sv))) \
+               $(sort $(wildcard rtl/merge/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+bench_files := tb/ptf_model.sv tb/ptf_tb.sv
+
+check_env = BUILD_ROOT=$(BUILD) FLOW_DIR=$(CURDIR)/flow PNR_THREADS=$(CHECK_THREADS) SIM_THREADS=$(CHECK_THREADS) \
+            $(foreach level,$(signoff_levels),$(if $(STAGE_$(level)),STAGE_$(level)=$(STAGE_$(level))))
+
+# The kit ships RVT models only. The LVT and SLVT cells are the same
+# functions, so a run-time copy renames them, less the shared primitives.
+cell_sources := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+$(cell_models): $(cell_sources)
+	@mkdir -p $(@D)
+	@test -n "$(cell_sources)" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	{ cat $(cell_sources); \
+	  for flavour in L SL; do \
+	      cat $(cell_sources) | sed -E "/^primitive/,/^endprimitive/d; s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g"; \
+	  done; } > $@.part && mv $@.part $@
+
+# $(call own_check,NAME,COMMAND): runs a check, keeps its output and exit
+# status under results/, and passes the status on
+own_check = @mkdir -p $(results_dir); rm -f $(results_dir)/$(1).status; \
+            { $(2); echo $$? > $(results_dir)/$(1).status; } 2>&1 | tee $(results_dir)/$(1).log; \
+            exit $$(cat $(results_dir)/$(1).status)
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+
+.PHONY: check-scan check-xcheck check-flat-timing check-clock-balance check-targets check-power own-checks
+own_checks := $(signoff_levels:%=check-scan-%) check-xcheck-rtl check-xcheck-netlist \
+              $(timing_modes:%=check-flat-timing-%) check-clock-balance \
+              $(signoff_levels:%=check-targets-%) check-power
+own-checks: $(own_checks)
+
+check-scan: $(signoff_levels:%=check-scan-%)
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+check-flat-timing: $(timing_modes:%=check-flat-timing-%)
+check-targets: $(signoff_levels:%=check-targets-%)
+
+level_netlists = $(if $(filter ptf_top,$(1)),$(foreach level,$(signoff_levels),$(call netlist_of,$(level))),$(call netlist_of,$(1)))
+
+.PHONY: $(signoff_levels:%=check-scan-%)
+$(signoff_levels:%=check-scan-%): check-scan-%: $(cell_models)
+	$(call own_check,scan_$*,$(check_env) scripts/scan_shift.sh $* $(checks_dir)/scan/$* \
+	    "$(call level_netlists,$*) $(sram_models) $(cell_models)")
+
+.PHONY: check-xcheck-rtl check-xcheck-netlist
+check-xcheck-rtl: $(cell_models)
+	$(call own_check,xcheck_rtl,$(check_env) scripts/xcheck.sh rtl $(checks_dir)/xcheck \
+	    "$(top_rtl) $(sram_models) $(cell_models)")
+check-xcheck-netlist: $(cell_models)
+	$(call own_check,xcheck_netlist,$(check_env) scripts/xcheck.sh netlist $(checks_dir)/xcheck \
+	    "$(call level_netlists,ptf_top) $(sram_models) $(cell_models)")
+
+.PHONY: $(timing_modes:%=check-flat-timing-%)
+$(timing_modes:%=check-flat-timing-%): check-flat-timing-%:
+	$(call own_check,flat_timing_$*,$(check_env) MODE=$* \
+	    scripts/run_check.sh flat_timing_$* scripts/flat_timing.tcl $(checks_dir)/flat)
+
+check-clock-balance:
+	$(call own_check,clock_balance,$(check_env) \
+	    scripts/run_check.sh clock_balance scripts/clock_balance.tcl $(checks_dir)/flat)
+
+.PHONY: $(signoff_levels:%=check-targets-%)
+$(signoff_levels:%=check-targets-%): check-targets-%:
+	$(call own_check,targets_$*,$(check_env) LEVEL=$* \
+	    scripts/run_check.sh targets_$* scripts/targets.tcl $(checks_dir)/targets)
+
+check-power: $(cell_models)
+	$(call own_check,power,$(check_env) NETLISTS="$(call level_netlists,ptf_top)" \
+	    MODELS="$(sram_models) $(cell_models)" BENCH="$(bench_files)" \
+	    scripts/power_ratio.sh $(checks_dir)/power)
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+final_files := $(foreach level,$(signoff_levels),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
+
+signoff_configs := $(signoff_levels) $(ECO_SIGNOFF)
+
+.PHONY: signoff signoff-build signoff-summary $(signoff_configs:%=signoff-%)
+
+# Each step runs even when an earlier one failed, so that one call gives
+# every verdict. The sign-off runs go one at a time, since a whole run can
+# take 36 GB.
+signoff:
+	@rm -rf $(results_dir)
+	-$(MAKE) --no-print-directory signoff-build
+	-$(MAKE) --no-print-directory -j1 -k $(signoff_configs:%=signoff-%)
+	-$(MAKE) --no-print-directory -j1 -k own-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-build:
+	$(call own_check,build,$(MAKE) --no-print-directory VIEW_STAGE=$(SIGNOFF_VIEW_STAGE) \
+	    $(final_files) views $(ECO_TARGETS) && echo "build  every level to GDS  PASS" \
+	    || { echo "build  a stage stopped  FAIL"; false; })
+
+# The verdict is the command's last line.
+$(signoff_configs:%=signoff-%): signoff-%:
+	$(call own_check,signoff_$*,signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml > $(results_dir)/signoff_$*.run 2>&1; \
+	    status=$$?; tail -1 $(results_dir)/signoff_$*.run | grep -q '^SIGNOFF PASS' \
+	    && echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run)  PASS" \
+	    || { echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run) (exit $$status)  FAIL"; false; })
+
+# A step with no result line failed, whatever stopped it.
+summary_steps = build $(signoff_configs:%=signoff_%) \
+                $(signoff_levels:%=scan_%) xcheck_rtl xcheck_netlist \
+                $(timing_modes:%=flat_timing_%) clock_balance \
+                $(signoff_levels:%=targets_%) power
+
+signoff-summary:
+	@echo "=========================================================================="
+	@echo "Sign-off summary"
+	@echo "=========================================================================="
+	@failed=0; \
+	for step in $(summary_steps); do \
+	    line=$$(grep -E '(PASS|FAIL)$$' $(results_dir)/$$step.log 2>/dev/null | tail -1); \
+	    status=$$(cat $(results_dir)/$$step.status 2>/dev/null); \
+	    if [ -z "$$line" ]; then line="$$step  no result  FAIL"; fi; \
+	    if [ "$$status" != 0 ] || [ "$${line%PASS}" = "$$line" ]; then failed=$$((failed + 1)); fi; \
+	    echo "$$line"; \
+	done; \
+	echo "--------------------------------------------------------------------------"; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: $$failed steps failed"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------------
+
+# Each own check must fail on a bad input. The inputs are made from copies
+# in the build folder, and a case passes only when the check prints FAIL
+# and stops with an error.
+bad_dir := $(checks_dir)/bad
+
+# $(call expect_fail,NAME,COMMAND)
+expect_fail = @mkdir -p $(bad_dir); \
+              { $(2); } > $(bad_dir)/$(1).out 2>&1; status=$$?; \
+              verdict=$$(grep -E '  FAIL$$' $(bad_dir)/$(1).out | tail -1); \
+              if [ $$status -ne 0 ] && [ -n "$$verdict" ]; then echo "bad input $(1): $$verdict"; \
+              else echo "bad input $(1): no failure seen (exit $$status), see $(bad_dir)/$(1).out"; exit 1; fi
+
+# A scratch build root that links a level's files
+bad_root := $(bad_dir)/root
+link_level = mkdir -p $(bad_root)/$(1) && ln -sf $(CURDIR)/$(BUILD)/$(2)/* $(bad_root)/$(1)/
+
+.PHONY: check-bad-inputs bad-scan bad-xcheck bad-flat-timing bad-clock-balance bad-targets bad-power
+check-bad-inputs: bad-scan bad-xcheck bad-flat-timing bad-targets bad-power bad-clock-balance
+
+# The merge chain list loses its last flop, so chain 1 is one flop longer
+# than expected.
+bad-scan: $(cell_models)
+	@rm -rf $(bad_root) && $(call link_level,ptf_merge,ptf_merge)
+	@rm $(bad_root)/ptf_merge/scan_chains.txt
+	@sed '$$d' $(BUILD)/ptf_merge/scan_chains.txt > $(bad_root)/ptf_merge/scan_chains.txt
+	$(call expect_fail,scan,$(check_env) BUILD_ROOT=$(bad_root) scripts/scan_shift.sh ptf_merge $(bad_dir)/scan \
+	    "$(call netlist_of,ptf_merge) $(sram_models) $(cell_models)")
+
+# The link queue count loses its reset, so evt_valid stays unknown.
+bad-xcheck: $(cell_models)
+	@mkdir -p $(bad_dir)/rtl
+	@sed '/queue_count <= .0;/d' rtl/merge/ptf_merge_link.sv > $(bad_dir)/rtl/ptf_merge_link.sv
+	$(call expect_fail,xcheck,scripts/xcheck.sh rtl $(bad_dir)/xcheck \
+	    "$(patsubst rtl/merge/ptf_merge_link.sv,$(bad_dir)/rtl/ptf_merge_link.sv,$(top_rtl)) $(sram_models) $(cell_models)")
+
+# The functional SDC with a core period of 300 ps
+bad-flat-timing:
+	@mkdir -p $(bad_dir)/sdc
+	@cp constraints/ptf_top/*.sdc $(bad_dir)/sdc/
+	@sed -i 's/^set core_period .*/set core_period  300/' $(bad_dir)/sdc/func.sdc
+	$(call expect_fail,flat_timing,$(check_env) MODE=func SDC_DIR=$(bad_dir)/sdc \
+	    scripts/run_check.sh flat_timing_func scripts/flat_timing.tcl $(bad_dir)/flat)
+
+# The bank netlist without its clock tree, against the others with theirs
+bad-clock-balance:
+	$(call expect_fail,clock_balance,$(check_env) STAGE_ptf_bank=4_place \
+	    scripts/run_check.sh clock_balance scripts/clock_balance.tcl $(bad_dir)/flat)
+
+# The merge database judged against the bank targets
+bad-targets:
+	@rm -rf $(bad_root) && mkdir -p $(bad_root)/ptf_bank
+	@ln -sf $(CURDIR)/$(BUILD)/ptf_merge/$(call stage_of,ptf_merge).odb $(bad_root)/ptf_bank/$(call stage_of,ptf_bank).odb
+	$(call expect_fail,targets,$(check_env) BUILD_ROOT=$(bad_root) LEVEL=ptf_bank \
+	    scripts/run_check.sh targets_ptf_bank scripts/targets.tcl $(bad_dir)/targets)
+
+# The full-load activity stands in for the idle one, which gives 100%.
+bad-power:
+	@mkdir -p $(bad_dir)/power
+	@test -s $(checks_dir)/power/workload.vcd || { echo "bad input power: run check-power first"; exit 1; }
+	@ln -sf $(CURDIR)/$(checks_dir)/power/workload.vcd $(bad_dir)/power/idle.vcd
+	@ln -sf $(CURDIR)/$(checks_dir)/power/workload.vcd $(bad_dir)/power/workload.vcd
+	$(call expect_fail,power,$(check_env) \
+	    scripts/run_check.sh idle_power_ratio scripts/power_ratio.tcl $(bad_dir)/power)
