@@ -168,3 +168,4 @@ clean:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 include flow/ptf_top/rules.mk
+include scripts/signoff.mk
