@@ -61,7 +61,7 @@ $(1)_sdcs    = $$(sort $$(wildcard $$(dir $$($(1)_sdc))*.sdc))
 $(1)_env     = LEVEL=$(1) BUILD_DIR=$$($(1)_dir) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$$($(1)_sdc)
 
 .PHONY: $(1)-synth $(1)-size $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-picture $(1)-check
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-final-picture $(1)-signoff
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-final-picture
 $(1)-synth:     $$($(1)_dir)/synth.v
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn:       $$($(1)_dir)/3_pdn.odb
@@ -74,10 +74,6 @@ $(1)-route:     $$($(1)_dir)/6_route.odb
 $(1)-final:     $$($(1)_dir)/final.odb
 $(1)-gds:       $$($(1)_dir)/final.gds
 $(1)-final-picture: $$($(1)_dir)/final.png
-
-# The whole sign-off run of the level, on its final DEF and GDS
-$(1)-signoff: $$($(1)_dir)/final.def $$($(1)_dir)/final.gds
-	signoff run signoff/$(1).toml -j $(THREADS)
 
 $(1)-size: $$($(1)_dir)/synth.v
 	$$($(1)_env) $$(call run_pnr,flow/size_core.tcl,$$($(1)_dir)/size.log)

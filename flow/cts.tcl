@@ -19,8 +19,9 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # Port buffers
 # --------------------------------------------------------------------------
 
-# Sign-off wants a buffer between every switching input and its logic
-buffer_ports -inputs
+# Sign-off wants a buffer between every switching port and its logic. A
+# merge output (evt_valid) also fed logic inside before it had one.
+buffer_ports -inputs -outputs
 detailed_placement
 
 # --------------------------------------------------------------------------
