@@ -6,9 +6,9 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set mode       $::env(MODE)
 set check_name "flat_timing $mode"
-set corners {SS TT FF}
-set report  $::env(CHECK_DIR)/flat_timing_$mode.rpt
-set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints/ptf_top"}]
+set corners    {SS TT FF}
+set report     $::env(CHECK_DIR)/flat_timing_$mode.rpt
+set sdc_dir    [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints/ptf_top"}]
 
 read_flat_design $corners
 

@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set check_dir  $::env(CHECK_DIR)
 set check_name idle_power_ratio
-set limit_pct 15.0
-set scope     power_harness/bench/dut
+set limit_pct  15.0
+set scope      power_harness/bench/dut
 
 # No SDC is read. Its clocks would override the recorded activity of every
 # clock net, the gated ones too, and hide the clock gating that the idle
