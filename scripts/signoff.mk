@@ -56,7 +56,7 @@ $(cell_models): $(cell_sources)
 # status under results/, and passes the status on
 own_check = @mkdir -p $(results_dir); rm -f $(results_dir)/$(1).status; \
             { $(2); echo $$? > $(results_dir)/$(1).status; } 2>&1 | tee $(results_dir)/$(1).log; \
-            exit $$(cat $(results_dir)/$(1).status)
+            exit $$(cat $(results_dir)/$(1).status 2>/dev/null || echo 1)
 
 # --------------------------------------------------------------------------
 # Own checks
