@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib/corners.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/route.tcl
 load_stage $build_dir/5_cts.odb
 
 # --------------------------------------------------------------------------
@@ -22,12 +23,14 @@ set_global_routing_layer_adjustment M6 0.15
 # Route and repair
 # --------------------------------------------------------------------------
 
-# Without -allow_congestion the stage stops on any overflow
+clear_route_markers
 global_route -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+puts "Route: [route_overflow] gcell edges over capacity before repair"
 estimate_parasitics -global_routing
 report_stage 6_1_global_route_first
 report_corners 6_1_global_route_first
 
+clear_route_markers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -35,10 +38,18 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repaired.rpt
+set overflow [route_overflow]
 
 estimate_parasitics -global_routing
 report_clock_skew
 report_stage 6_1_global_route
 report_corners 6_1_global_route
+set channel [open $build_dir/reports/6_1_global_route.figures a]
+puts $channel "overflow $overflow"
+close $channel
 
+# The database is kept for inspection, and the stage fails on overflow
 save_stage 6_1_global_route
+if {$overflow > 0} {
+    error "route: $overflow gcell edges over capacity after repair"
+}
