@@ -8,3 +8,21 @@ place-1,ptf_merge,36107ca,4_place,35.7,0.0,-7.2,,,3789.1,50.51,placement.rst
 top-1,ptf_top,f7f97aa,4_1_global,-1406.8,-8841.5,-1.5,,,564.7,75.37,ptf_top_place.rst
 top-2,ptf_top,f7f97aa,4_1_global,28.6,0.0,-1.6,,,538.8,76.19,ptf_top_place.rst
 top-2,ptf_top,f7f97aa,4_place,97.7,0.0,-1.6,0,,527.8,76.18,ptf_top_place.rst
+route-1,ptf_bank,aac38d8,5_cts,30.3,0.0,10.0,,,4528.0,49.67,routing.rst
+route-1,ptf_bank,aac38d8,6_1_global_route,27.3,0.0,10.6,0,,4569.6,50.02,routing.rst
+route-1,ptf_bank,aac38d8,final,39.7,0.0,7.5,0,0,4569.6,50.02,routing.rst
+route-1,ptf_merge,36107ca,5_cts,27.0,0.0,10.0,,,4035.6,52.87,routing.rst
+route-1,ptf_merge,36107ca,6_1_global_route,21.0,0.0,10.2,0,,4095.2,53.45,routing.rst
+route-1,ptf_merge,36107ca,final,20.4,0.0,3.7,0,0,4095.2,53.45,routing.rst
+route-2,ptf_bank,aac38d8,5_cts,28.2,0.0,10.0,,,4504.9,49.48,routing.rst
+route-2,ptf_bank,aac38d8,6_1_global_route,20.2,0.0,10.3,0,,4542.8,49.79,routing.rst
+route-2,ptf_bank,aac38d8,final,25.4,0.0,9.9,0,0,4542.8,49.79,routing.rst
+route-2,ptf_merge,9521a01,5_cts,30.0,0.0,9.8,,,4008.1,52.61,routing.rst
+route-2,ptf_merge,9521a01,6_1_global_route,23.1,0.0,10.0,0,,4047.1,52.98,routing.rst
+route-2,ptf_merge,9521a01,final,30.9,0.0,9.0,0,0,4047.1,52.98,routing.rst
+route-3,ptf_bank,aac38d8,5_cts,33.0,0.0,10.0,,,4507.7,49.50,routing.rst
+route-3,ptf_bank,aac38d8,6_1_global_route,21.2,0.0,11.0,0,,4552.2,49.87,routing.rst
+route-3,ptf_bank,aac38d8,final,31.5,0.0,9.7,0,0,4552.2,49.87,routing.rst
+route-3,ptf_merge,9521a01,5_cts,19.6,0.0,10.0,,,4008.1,52.61,routing.rst
+route-3,ptf_merge,9521a01,6_1_global_route,19.8,0.0,11.3,0,,4050.4,53.02,routing.rst
+route-3,ptf_merge,9521a01,final,21.2,0.0,9.1,0,0,4050.4,53.02,routing.rst
