@@ -6,8 +6,8 @@ source $::env(FLOW_DIR)/lib/corners.tcl
 source $flow_dir/lib/route.tcl
 load_stage $build_dir/6_1_global_route.odb
 
-# Global routes are not kept in the database, so they are made again.
-# Detailed routing starts only from guides without overflow.
+# The detailed router takes its guides from a global route of this
+# session, which must have no overflow.
 clear_route_markers
 global_route -congestion_report_file $build_dir/reports/6_route_congestion.rpt
 set overflow [route_overflow]

@@ -62,5 +62,8 @@ if missing:
 for name in sorted(kept_empty):
     print(f"stream: {name} has no layout and is written empty")
 
-layout.write(gds_file)
+# No timestamps, so that the same DEF streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream: wrote {gds_file} with {len(list(top.each_inst()))} instances")

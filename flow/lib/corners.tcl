@@ -41,6 +41,7 @@ proc load_stage {db_file} {
     read_db $db_file
     set ::clock_tree_built 1
     read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $dont_use_cells
