@@ -46,3 +46,13 @@ run_equiv = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
 # holds port registers to 44 ps of the mean arrival and clock pins to 60 ps
 # of slew at TT, and the slew limit is set at SS to leave room.
 export CTS_ARGS := -max_skew 25 -max_sink_slew 60
+
+# --------------------------------------------------------------------------
+# Top back end
+# --------------------------------------------------------------------------
+
+# The hook turns off the repair's crosstalk cures on nets into and over
+# the partitions, which no sign-off limit asks for (1,701 buffers and one
+# gcell edge over capacity at the top's global route), and makes the
+# estimates follow the extraction rules.
+export TOP_PNR_HOOK := $(CURDIR)/tools/top_pnr.tcl
