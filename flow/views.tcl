@@ -54,16 +54,50 @@ foreach file [glob [file dirname $::env(SDC_FILE)]/*.sdc] {
 if {$dropped == 0} {
     error "views: no set_driving_cell line found in [file dirname $::env(SDC_FILE)]"
 }
+
+# Behind a clock tree the clock is propagated, so that the clock pin's
+# insertion delay goes into the model's clock tree path arcs, which the
+# top's tree balances against. A placed stage keeps ideal clocks.
+set tree_built [expr {![string match {[1-4]_*} $stage]}]
+set ::clock_tree_built $tree_built
 read_sdc $sdc_copy/[file tail $::env(SDC_FILE)]
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set spef_file $build_dir/$stage.spef
+if {[file exists $spef_file]} {
+    read_spef $spef_file
+} elseif {$stage eq "final"} {
+    error "views: no parasitics $spef_file for the routed stage"
+} else {
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Views
 # --------------------------------------------------------------------------
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+
+# The model's clock tree path is the latest register. The top balances
+# the mean insertion delay of the registers, which is written beside it
+# (zero with ideal clocks).
+set late {}
+set early {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend late  [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+}
+set channel [open $view_dir/${level}_$corner.clock w]
+puts $channel [format "registers     %d"   [llength $late]]
+puts $channel [format "late_mean_ps  %.1f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+puts $channel [format "early_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+puts $channel [format "late_max_ps   %.1f" [tcl::mathfunc::max {*}$late]]
+puts $channel [format "early_min_ps  %.1f" [tcl::mathfunc::min {*}$early]]
+close $channel
 
 # The abstract and netlist do not depend on the corner, so the slow
 # session writes them.

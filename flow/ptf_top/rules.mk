@@ -6,16 +6,19 @@
 # Partition views
 # --------------------------------------------------------------------------
 
-# The views come from the placed partitions until the routed ones exist.
-VIEW_STAGE   ?= 4_place
+# The views come from the routed partitions. A placed stage
+# (VIEW_STAGE=4_place) lets the top start before they are routed.
+VIEW_STAGE   ?= final
 view_corners := SS TT FF
 partitions   := ptf_bank ptf_merge
 
 # $(call view_rules,LEVEL,CORNER)
 define view_rules
 $$($(1)_dir)/views/$(2).stamp: $$($(1)_dir)/$(VIEW_STAGE).odb FORCE
-	@$(stamp) $$@ $(VIEW_STAGE) -- $$< $$(wildcard constraints/$(1)/*.sdc) flow/views.tcl flow/lib/platform.tcl
-$$($(1)_dir)/views/$(1)_$(2).lib $(if $(filter SS,$(2)),$$($(1)_dir)/views/$(1).lef $$($(1)_dir)/views/$(1).v) &: \
+	@$(stamp) $$@ $(VIEW_STAGE) -- $$< $$(wildcard $$($(1)_dir)/$(VIEW_STAGE).spef) \
+	    $$(wildcard constraints/$(1)/*.sdc) flow/views.tcl flow/lib/platform.tcl
+$$($(1)_dir)/views/$(1)_$(2).lib $$($(1)_dir)/views/$(1)_$(2).clock \
+        $(if $(filter SS,$(2)),$$($(1)_dir)/views/$(1).lef $$($(1)_dir)/views/$(1).v) &: \
         $$($(1)_dir)/views/$(2).stamp
 	$$($(1)_env) VIEW_CORNER=$(2) VIEW_STAGE=$(VIEW_STAGE) $$(call run_pnr,flow/views.tcl,$$($(1)_dir)/views/$(2).log)
 endef
@@ -23,7 +26,8 @@ endef
 $(foreach level,$(partitions),$(foreach corner,$(view_corners),$(eval $(call view_rules,$(level),$(corner)))))
 
 view_files := $(foreach level,$(partitions),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level).v \
-                  $(foreach corner,$(view_corners),$(BUILD)/$(level)/views/$(level)_$(corner).lib))
+                  $(foreach corner,$(view_corners),$(BUILD)/$(level)/views/$(level)_$(corner).lib \
+                      $(BUILD)/$(level)/views/$(level)_$(corner).clock))
 slow_views := $(foreach level,$(partitions),$(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_SS.lib)
 
 .PHONY: views
