@@ -81,6 +81,46 @@ $(ptf_top_dir)/4_place.stamp: $(ptf_top_dir)/4_1_global.odb FORCE
 $(ptf_top_dir)/4_place.odb: $(ptf_top_dir)/4_place.stamp
 	$(ptf_top_env) $(call run_pnr,flow/place.tcl,$(ptf_top_dir)/4_place.log)
 
+# --------------------------------------------------------------------------
+# Top back end
+# --------------------------------------------------------------------------
+
+# The stages after placement time every corner, so they read all views.
+ptf_top_sdcs := $(sort $(wildcard constraints/ptf_top/*.sdc))
+ptf_top_back := $(ptf_top_sdcs) $(flow_lib) $(back_lib) $(sort $(wildcard flow/ptf_top/*.tcl)) \
+                $(filter %.lef %.lib %.clock,$(view_files)) $(TOP_PNR_HOOK)
+
+.PHONY: ptf_top-cts ptf_top-global-route ptf_top-route ptf_top-final ptf_top-gds ptf_top-final-picture
+ptf_top-cts:          $(ptf_top_dir)/5_cts.odb
+ptf_top-global-route: $(ptf_top_dir)/6_1_global_route.odb
+ptf_top-route:        $(ptf_top_dir)/6_route.odb
+ptf_top-final:        $(ptf_top_dir)/final.odb
+ptf_top-gds:          $(ptf_top_dir)/final.gds
+ptf_top-final-picture: $(ptf_top_dir)/final.png
+
+$(ptf_top_dir)/5_cts.stamp: $(ptf_top_dir)/4_place.odb $(ptf_top_back) FORCE
+	@$(stamp) $@ $(CTS_ARGS) -- $< flow/top_cts.tcl $(ptf_top_back)
+$(ptf_top_dir)/5_cts.odb: $(ptf_top_dir)/5_cts.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_cts.tcl,$(ptf_top_dir)/5_cts.log)
+
+$(ptf_top_dir)/6_1_global_route.stamp: $(ptf_top_dir)/5_cts.odb $(ptf_top_back) FORCE
+	@$(stamp) $@ -- $< flow/top_global_route.tcl $(ptf_top_back)
+$(ptf_top_dir)/6_1_global_route.odb: $(ptf_top_dir)/6_1_global_route.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_global_route.tcl,$(ptf_top_dir)/6_1_global_route.log)
+
+$(ptf_top_dir)/6_route.stamp: $(ptf_top_dir)/6_1_global_route.odb $(ptf_top_back) FORCE
+	@$(stamp) $@ -- $< flow/top_route.tcl $(ptf_top_back)
+$(ptf_top_dir)/6_route.odb: $(ptf_top_dir)/6_route.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_route.tcl,$(ptf_top_dir)/6_route.log)
+
+# The final database and DEF are written before extraction, which drops
+# the router's patches.
+$(ptf_top_dir)/final.stamp: $(ptf_top_dir)/6_route.odb $(ptf_top_back) FORCE
+	@$(stamp) $@ -- $< flow/top_finish.tcl $(ptf_top_back)
+$(ptf_top_dir)/final.odb $(ptf_top_dir)/final.def $(ptf_top_dir)/final.v $(ptf_top_dir)/final.spef &: \
+        $(ptf_top_dir)/final.stamp
+	$(ptf_top_env) $(call run_pnr,flow/top_finish.tcl,$(ptf_top_dir)/final.log)
+
 $(ptf_top_dir)/4_place.png: $(ptf_top_dir)/4_place.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(ptf_top_dir) PICTURE_DEF=$(ptf_top_dir)/4_place.def \
 	PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/top_picture.tcl \

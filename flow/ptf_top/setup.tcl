@@ -8,10 +8,18 @@
 
 set partitions {ptf_bank ptf_merge}
 
+# Placement reads the slow views alone. The stages after it load a view
+# for each of their corners.
 foreach partition $partitions {
     set view_dir [file join [file dirname $build_dir] $partition views]
-    read_lef     $view_dir/$partition.lef
-    read_liberty $view_dir/${partition}_SS.lib
+    read_lef $view_dir/$partition.lef
+    if {[info exists corners]} {
+        foreach corner $corners {
+            read_liberty -corner $corner $view_dir/${partition}_$corner.lib
+        }
+    } else {
+        read_liberty $view_dir/${partition}_SS.lib
+    }
 }
 
 # --------------------------------------------------------------------------
