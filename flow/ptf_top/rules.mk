@@ -121,6 +121,29 @@ $(ptf_top_dir)/final.odb $(ptf_top_dir)/final.def $(ptf_top_dir)/final.v $(ptf_t
         $(ptf_top_dir)/final.stamp
 	$(ptf_top_env) $(call run_pnr,flow/top_finish.tcl,$(ptf_top_dir)/final.log)
 
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The partitions are merged from their own GDS, and their abstracts place
+# them. Paths are absolute, because the reader takes LEF paths from the
+# DEF's folder.
+block_gds      := $(foreach level,$(partitions),$(abspath $(BUILD)/$(level)/final.gds))
+top_block_lefs := $(foreach level,$(partitions),$(abspath $(BUILD)/$(level)/views/$(level).lef))
+
+$(ptf_top_dir)/final.gds: $(ptf_top_dir)/final.def flow/top_stream.py $(block_gds) $(top_block_lefs)
+	klayout -zz -r flow/top_stream.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+	    -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lef_files="$(stream_lefs) $(top_block_lefs)" \
+	    -rd cell_gds="$(stream_cells)" -rd block_gds="$(block_gds)" -rd block_cells="$(partitions)" \
+	    -rd allow_empty='fake.*' > $(ptf_top_dir)/stream.log 2>&1 \
+	    || { tail -20 $(ptf_top_dir)/stream.log; exit 1; }
+	@cat $(ptf_top_dir)/stream.log
+
+$(ptf_top_dir)/final.png: $(ptf_top_dir)/final.def flow/top_route_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(ptf_top_dir) PICTURE_DEF=$< \
+	PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/top_route_picture.tcl \
+	    > $(ptf_top_dir)/final_picture.log 2>&1 || { tail -20 $(ptf_top_dir)/final_picture.log; exit 1; }
+
 $(ptf_top_dir)/4_place.png: $(ptf_top_dir)/4_place.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(ptf_top_dir) PICTURE_DEF=$(ptf_top_dir)/4_place.def \
 	PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 openroad -exit -no_splash -no_init flow/top_picture.tcl \
