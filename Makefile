@@ -165,3 +165,4 @@ clean:
 
 include flow/ptf_top/rules.mk
 include scripts/signoff.mk
+include scripts/ci.mk
