@@ -138,6 +138,15 @@ module ptf_tb;
   bit          first_cycle_hits;
   bit          hot_on;
   int          hot_base;
+  int          burst_from;
+  int          burst_length;
+  bit [15:0]   burst_ts;
+  int          burst_ts_step;
+  int          burst_jitter;
+  int          series_from;
+  int          series_count;
+  int          series_spacing;
+  int          series_length;
 
   // Workload measurement
   bit          measure_on;
@@ -234,6 +243,45 @@ module ptf_tb;
     end
   endfunction
 
+  function automatic void drive_lane(ref bit lane_taken[16], input int bank, input int lane, input int address,
+                                     input bit [15:0] ts);
+    if (lane_taken[bank * 4 + lane])
+      return;
+    lane_taken[bank * 4 + lane] = 1;
+    lane_valid[bank][lane] = 1'b1;
+    lane_data[bank][24 * lane +: 24] = {8'(address), ts};
+  endfunction
+
+  // Bursts on all sixteen lanes, series of small events, and the hot cells
+  // that are kept at the count maximum
+  function automatic void directed_patterns(ref bit lane_taken[16]);
+    int offset;
+
+    offset = bench_cycle - burst_from;
+    if (offset >= 0 && offset < burst_length)
+      for (int bank = 0; bank < 4; bank++)
+        for (int lane = 0; lane < 4; lane++)
+          drive_lane(lane_taken, bank, lane, $urandom_range(255, 0),
+                     burst_ts + 16'(offset * burst_ts_step) + 16'($urandom_range(burst_jitter, 0)));
+
+    offset = bench_cycle - series_from;
+    if (series_count > 0 && offset >= 0 && offset / series_spacing < series_count &&
+        offset % series_spacing < series_length)
+      for (int bank = 0; bank < 4; bank++)
+        drive_lane(lane_taken, bank, (offset % series_spacing) % 4,
+                   cell_at((offset % series_spacing) % 16, bank + 4 * ((offset / series_spacing) % 3)),
+                   ts_of(bench_cycle) + 16'(bank));
+
+    // Timestamps are spread by more than the window, so these hits never
+    // open an event themselves.
+    offset = bench_cycle - hot_base;
+    if (hot_on && offset >= 0 && offset % 64 < 3)
+      for (int bank = 0; bank < 4; bank++)
+        for (int lane = 0; lane < 4; lane++)
+          drive_lane(lane_taken, bank, lane, cell_at(5 + lane / 2, 5 + lane % 2),
+                     16'((offset / 64) * 8000 + (offset % 64) * 2000 + (bank * 4 + lane) * 100));
+  endfunction
+
   // ========================================================================
   // Core driver
   // ========================================================================
@@ -273,6 +321,7 @@ module ptf_tb;
         lane_taken[lane] = 1;
       end
     end
+    directed_patterns(lane_taken);
     for (int bank = 0; bank < 4; bank++)
       for (int lane = 0; lane < 4; lane++)
         if (!lane_taken[bank * 4 + lane] && region[bank].size() > 0 &&
@@ -670,31 +719,176 @@ module ptf_tb;
     ring_result.delete(id);
   endtask
 
-  task automatic ring_write(bit [6:0] address, bit [15:0] data);
-    bit [15:0] unused;
-    ring_transfer(1'b1, address, data, 3, unused);
+  // ------------------------------------------------------------------------
+  // Step server
+  // ------------------------------------------------------------------------
+
+  // Steps that wait run in one server process behind small wrappers. Every
+  // task is inlined into its caller when verilated, and the inlined copies
+  // made coroutines that took the C++ compiler very long to build.
+  typedef enum int {STEP_WRITE, STEP_READ, STEP_REGISTER, STEP_SETTLE, STEP_CORE_RESET,
+                    STEP_RING_RESET, STEP_DRAIN, STEP_COUNTERS} step_t;
+
+  step_t     step_kind;
+  bit        step_busy;
+  bit [6:0]  step_address;
+  bit [15:0] step_data;
+  int        step_count;
+  string     step_text;
+
+  task automatic run_step(step_t kind);
+    step_kind = kind;
+    step_busy = 1;
+    while (step_busy)
+      @(cycle_done);
   endtask
 
-  task automatic ring_read(bit [6:0] address, output bit [15:0] value);
-    ring_transfer(1'b0, address, 16'h0000, 3, value);
-  endtask
+  initial forever begin
+    @(cycle_done);
+    if (step_busy) begin
+      case (step_kind)
+        STEP_WRITE:      ring_transfer(1'b1, step_address, step_data, step_count, step_data);
+        STEP_READ:       ring_transfer(1'b0, step_address, 16'h0000, 3, step_data);
+        STEP_REGISTER:   check_register();
+        STEP_SETTLE:     settle_step();
+        STEP_CORE_RESET: core_reset_step();
+        STEP_RING_RESET: ring_reset_step();
+        STEP_DRAIN:      drain_step();
+        default:         counters_step();
+      endcase
+      step_busy = 0;
+    end
+  end
 
-  task automatic expect_register(bit [6:0] address, bit [15:0] expected, string section);
+  task automatic check_register();
     bit [15:0] value;
-    ring_read(address, value);
-    if (value !== expected)
-      fail(section, $sformatf("register %02h reads %h, expected %h", address, value, expected));
+    ring_transfer(1'b0, step_address, 16'h0000, 3, value);
+    if (value !== step_data)
+      fail(step_text, $sformatf("register %02h reads %h, expected %h", step_address, value, step_data));
   endtask
 
   // The core takes the ring image within a few ring cycles of a write, so
   // the model switches only after that.
-  task automatic settle_config();
+  task automatic settle_step();
     ready_check_on = 0;
     wait_ring_cycles(SETTLE_RING);
     for (int address = 0; address < 5; address++)
       model.cfg.set_register(8'(address), ring_image[address]);
     ready_enable = ring_image[0][3:0];
     ready_check_on = 1;
+  endtask
+
+  task automatic core_reset_step();
+    ready_check_on = 0;
+    rst_n = 1'b0;
+    repeat (step_count) @(negedge clk);
+    #0.1 rst_n = 1'b1;
+    while (core_state != CORE_ACTIVE)
+      @(cycle_done);
+  endtask
+
+  // The ring logic leaves reset two ring_clk edges after the pin, so the
+  // first frame that counts is driven on the second falling edge.
+  task automatic ring_reset_step();
+    @(ring_cycle_done);
+    ready_check_on = 0;
+    ring_rst_n = 1'b0;
+    ring_accepting = 0;
+    ring_grace = 2;
+    ring_image[0] = CTRL_RESET;
+    ring_image[1] = THRESHOLD_RESET;
+    ring_image[2] = MASK_RESET;
+    ring_image[3] = TRIGGER_RESET;
+    ring_image[4] = WINDOW_RESET;
+    wait_ring_cycles(step_count);
+    ring_rst_n = 1'b1;
+    @(ring_cycle_done);
+    ring_accepting = 1;
+    ring_post(1'b0, 7'h00, 16'h0000, 3);
+  endtask
+
+  // Waits until the model holds no open work and the link has been quiet.
+  task automatic drain_step();
+    ready_policy_t saved;
+    saved = ready_policy;
+    traffic_off();
+    while (model.busy() || plan.size() > 0)
+      @(cycle_done);
+    ready_policy = READY_HIGH;
+    while (link_idle_cycles < 300 || words_left != 0)
+      @(cycle_done);
+    ready_policy = saved;
+  endtask
+
+  // Counters count from the last core reset. Every event the model opened
+  // must have been delivered or counted as dropped.
+  task automatic counters_step();
+    bit [15:0] sent;
+    bit [15:0] dropped;
+    drain_step();
+    foreach (model.events[index])
+      if (!model.events[index].closed)
+        fail("4.2", $sformatf("%s: model event of batch %0d never closed", step_text, model.events[index].open_batch));
+    wait_cycles(STALE_CYCLES);
+    ring_transfer(1'b0, 7'h10, 16'h0000, 3, sent);
+    ring_transfer(1'b0, 7'h11, 16'h0000, 3, dropped);
+    if (sent != 16'(delivered))
+      fail("4.3", $sformatf("%s: EVENTS_SENT %0d, delivered %0d", step_text, sent, delivered));
+    if (dropped != 16'(model.events_opened - delivered))
+      fail("4.3", $sformatf("%s: EVENTS_DROPPED %0d, model opened %0d and %0d were delivered",
+                            step_text, dropped, model.events_opened, delivered));
+    if (expect_no_drop && next_event != model.events.size())
+      fail("4.3", $sformatf("%s: %0d of %0d events missing where none may drop", step_text,
+                            model.events.size() - next_event, model.events.size()));
+    $display("%s: %0d hits, %0d survivors, %0d events opened, %0d delivered, %0d dropped",
+             step_text, model.hits_total, model.survivors_total, model.events_opened, delivered, dropped);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Step wrappers
+  // ------------------------------------------------------------------------
+
+  task automatic ring_write(bit [6:0] address, bit [15:0] data, int frames = 3);
+    step_address = address;
+    step_data = data;
+    step_count = frames;
+    run_step(STEP_WRITE);
+  endtask
+
+  task automatic ring_read(bit [6:0] address, output bit [15:0] value);
+    step_address = address;
+    run_step(STEP_READ);
+    value = step_data;
+  endtask
+
+  task automatic expect_register(bit [6:0] address, bit [15:0] expected, string section);
+    step_address = address;
+    step_data = expected;
+    step_text = section;
+    run_step(STEP_REGISTER);
+  endtask
+
+  task automatic settle_config();
+    run_step(STEP_SETTLE);
+  endtask
+
+  task automatic core_reset(int cycles);
+    step_count = cycles;
+    run_step(STEP_CORE_RESET);
+  endtask
+
+  task automatic ring_reset(int cycles);
+    step_count = cycles;
+    run_step(STEP_RING_RESET);
+  endtask
+
+  task automatic drain();
+    run_step(STEP_DRAIN);
+  endtask
+
+  task automatic check_counters(string where);
+    step_text = where;
+    run_step(STEP_COUNTERS);
   endtask
 
   task automatic configure(bit [15:0] ctrl, bit [15:0] threshold, bit [15:0] mask_limit,
@@ -712,78 +906,11 @@ module ptf_tb;
     configure(16'h000F, 16'h0001, 16'h0000, trigger, window);
   endtask
 
-  task automatic core_reset(int cycles);
-    @(cycle_done);
-    ready_check_on = 0;
-    rst_n = 1'b0;
-    repeat (cycles) @(negedge clk);
-    #0.1 rst_n = 1'b1;
-    while (core_state != CORE_ACTIVE)
-      @(cycle_done);
-  endtask
-
-  // The ring logic leaves reset two ring_clk edges after the pin, so the
-  // first frame that counts is driven on the second falling edge.
-  task automatic ring_reset(int cycles);
-    @(ring_cycle_done);
-    ready_check_on = 0;
-    ring_rst_n = 1'b0;
-    ring_accepting = 0;
-    ring_grace = 2;
-    ring_image[0] = CTRL_RESET;
-    ring_image[1] = THRESHOLD_RESET;
-    ring_image[2] = MASK_RESET;
-    ring_image[3] = TRIGGER_RESET;
-    ring_image[4] = WINDOW_RESET;
-    wait_ring_cycles(cycles);
-    ring_rst_n = 1'b1;
-    @(ring_cycle_done);
-    ring_accepting = 1;
-    ring_post(1'b0, 7'h00, 16'h0000, 3);
-  endtask
-
   task automatic load_time(bit [31:0] value);
     time_load_value = value;
     time_load_request = 1;
     while (time_load_request)
       @(cycle_done);
-  endtask
-
-  // Waits until the model holds no open work and the link has been quiet.
-  task automatic drain();
-    ready_policy_t saved;
-    saved = ready_policy;
-    traffic_off();
-    while (model.busy() || plan.size() > 0)
-      @(cycle_done);
-    ready_policy = READY_HIGH;
-    while (link_idle_cycles < 300 || words_left != 0)
-      @(cycle_done);
-    ready_policy = saved;
-  endtask
-
-  // Counters count from the last core reset. Every event the model opened
-  // must have been delivered or counted as dropped.
-  task automatic check_counters(string where);
-    bit [15:0] sent;
-    bit [15:0] dropped;
-    drain();
-    foreach (model.events[index])
-      if (!model.events[index].closed)
-        fail("4.2", $sformatf("%s: model event of batch %0d never closed", where, model.events[index].open_batch));
-    wait_cycles(STALE_CYCLES);
-    ring_read(7'h10, sent);
-    ring_read(7'h11, dropped);
-    if (sent != 16'(delivered))
-      fail("4.3", $sformatf("%s: EVENTS_SENT %0d, delivered %0d", where, sent, delivered));
-    if (dropped != 16'(model.events_opened - delivered))
-      fail("4.3", $sformatf("%s: EVENTS_DROPPED %0d, model opened %0d and %0d were delivered",
-                            where, dropped, model.events_opened, delivered));
-    if (expect_no_drop && next_event != model.events.size())
-      fail("4.3", $sformatf("%s: %0d of %0d events missing where none may drop", where,
-                            model.events.size() - next_event, model.events.size()));
-    $display("%s: %0d hits, %0d survivors, %0d events opened, %0d delivered, %0d dropped",
-             where, model.hits_total, model.survivors_total, model.events_opened, delivered, dropped);
   endtask
 
   task automatic expect_thresholds(int north_west, int north_east, int south_west, int south_east, string section);
@@ -820,17 +947,21 @@ module ptf_tb;
     plan_hit(bench_cycle + offset, bank, lane, address, ts);
   endfunction
 
-  // Eight survivors a cycle: four lanes in every bank
-  function automatic void full_cycle(int offset, bit [15:0] ts_base, int jitter);
-    for (int bank = 0; bank < 4; bank++)
-      for (int lane = 0; lane < 4; lane++)
-        photon(offset, bank, lane, $urandom_range(255, 0), ts_base + 16'($urandom_range(jitter, 0)));
+  // Sixteen hits a cycle for length cycles, timestamps stepping per cycle
+  function automatic void burst(int offset, int length, bit [15:0] ts, int ts_step, int jitter);
+    burst_from = bench_cycle + offset;
+    burst_length = length;
+    burst_ts = ts;
+    burst_ts_step = ts_step;
+    burst_jitter = jitter;
   endfunction
 
-  // A photon in each of cycles offset .. offset + length - 1 of one bank
-  function automatic void photon_train(int offset, int length, int bank, bit [15:0] ts, int step);
-    for (int index = 0; index < length; index++)
-      photon(offset + index, bank, index % 4, cell_at(index % 16, (3 * index) % 16), ts + 16'(index * step));
+  // Events of length batches of four photons, spacing cycles apart
+  function automatic void event_series(int count, int spacing, int length);
+    series_from = bench_cycle + 10;
+    series_count = count;
+    series_spacing = spacing;
+    series_length = length;
   endfunction
 
   task automatic separate(int cycles);
@@ -904,7 +1035,7 @@ module ptf_tb;
     if (ready_enable != 4'(enables))
       fail("bench", "enable image differs from the writes");
     foreach (addresses[index])
-      expect_register(addresses[index], values[index] & register_mask(addresses[index]), "5.4");
+      expect_register(addresses[index], ring_image[addresses[index]], "5.4");
     expect_thresholds(offset, offset, offset, offset, "5.2");
     directed_pairs(4'hF);
     traffic_block(4000, 4, 7, 4, 7);
@@ -1022,18 +1153,17 @@ module ptf_tb;
 
     // Two events back to back: 64 photons, then one that starts as the
     // first still drains
-    for (int index = 0; index < 12; index++)
-      full_cycle(10 + index, ts_of(bench_cycle + 10 + index), 63);
+    burst(10, 12, ts_of(bench_cycle + 10), 64, 63);
     separate(400);
+    if (model.events.size() != 2 || model.events[0].photons.size() != 64 || model.events[1].photons.size() != 32)
+      fail("bench", "model split the first burst other than 64 and 32 photons");
 
     // Equal timestamps in a batch, ordered by lane
-    for (int index = 0; index < 9; index++)
-      full_cycle(10 + index, ts_of(bench_cycle + 10 + index), 0);
+    burst(10, 9, ts_of(bench_cycle + 10), 64, 0);
     separate(400);
 
     // Timestamps that wrap inside a batch
-    for (int index = 0; index < 10; index++)
-      full_cycle(10 + index, 16'hFFE0 + 16'(index * 3), 60);
+    burst(10, 10, 16'hFFE0, 3, 60);
     separate(400);
 
     // With N = 1 the 64th photon falls mid-batch: five photons, then
@@ -1045,15 +1175,13 @@ module ptf_tb;
     photon(10, 1, 0, cell_at(1, 1), ts_of(bench_cycle + 10) + 2);
     photon(10, 1, 1, cell_at(1, 2), ts_of(bench_cycle + 10) + 3);
     photon(10, 2, 0, cell_at(1, 1), ts_of(bench_cycle + 10) + 4);
-    for (int index = 1; index < 10; index++)
-      full_cycle(10 + index, ts_of(bench_cycle + 10 + index), 63);
+    burst(11, 9, ts_of(bench_cycle + 11), 64, 63);
     separate(400);
 
     // Random link stalls during bursts
     ready_policy = READY_RANDOM;
     for (int round = 0; round < 3; round++) begin
-      for (int index = 0; index < 8 + 4 * round; index++)
-        full_cycle(10 + index, ts_of(bench_cycle + 10 + index), 63);
+      burst(10, 8 + 4 * round, ts_of(bench_cycle + 10), 64, 63);
       separate(150);
     end
     ready_policy = READY_HIGH;
@@ -1064,26 +1192,59 @@ module ptf_tb;
   // Event-open rule, directed
   // ------------------------------------------------------------------------
 
-  task automatic trigger_case(string name, bit no_drop);
+  int    case_first_event;
+  string case_name;
+  int    case_sizes[$];
+
+  // Closes the previous case, holding the model to the event sizes that
+  // the written rule gives, then opens the next.
+  task automatic trigger_case(string name, bit no_drop, int count = 0, int first = 0, int second = 0,
+                              int third = 0);
     drain();
+    close_case();
     expect_no_drop = no_drop;
-    $display("case %s at cycle %0d", name, bench_cycle);
+    case_name = name;
+    case_sizes.delete();
+    if (count > 0)
+      case_sizes.push_back(first);
+    if (count > 1)
+      case_sizes.push_back(second);
+    if (count > 2)
+      case_sizes.push_back(third);
+    case_first_event = model.events.size();
   endtask
+
+  function automatic void close_case();
+    int opened;
+    if (case_name == "")
+      return;
+    opened = model.events.size() - case_first_event;
+    if (opened != case_sizes.size())
+      fail("bench", $sformatf("case %s: model opened %0d events, the rule gives %0d", case_name, opened,
+                              case_sizes.size()));
+    else
+      foreach (case_sizes[index])
+        if (model.events[case_first_event + index].photons.size() != case_sizes[index])
+          fail("bench", $sformatf("case %s: model event %0d holds %0d photons, the rule gives %0d", case_name,
+                                  index, model.events[case_first_event + index].photons.size(), case_sizes[index]));
+    case_name = "";
+  endfunction
 
   task automatic run_trigger();
     bit [15:0] start;
 
     configure_open_filter(16'h1002, 16'd640);
+    case_name = "";
 
     // Restart, then back-to-back batches, N = 2
-    trigger_case("restart N=2", 1);
+    trigger_case("restart N=2", 1, 1, 2);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(21, 1, 0, cell_at(2, 2), start + 16'd690);
     photon(22, 2, 0, cell_at(3, 3), start + 16'd700);
     separate(300);
 
-    trigger_case("restart and open in one batch", 1);
+    trigger_case("restart and open in one batch", 1, 1, 2);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(21, 1, 0, cell_at(2, 2), start + 16'd690);
@@ -1093,7 +1254,7 @@ module ptf_tb;
     // Restart, then back-to-back batches, N = 8
     ring_write(7'h03, 16'h1008);
     settle_config();
-    trigger_case("restart N=8", 1);
+    trigger_case("restart N=8", 1, 1, 8);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(21, 1, 0, cell_at(2, 2), start + 16'd690);
@@ -1103,7 +1264,7 @@ module ptf_tb;
       photon(23, index, 2, cell_at(5, index), start + 16'd720 + 16'(index));
     separate(300);
 
-    trigger_case("restart N=8, seven in the next batch", 1);
+    trigger_case("restart N=8, seven in the next batch", 1, 1, 8);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(21, 1, 0, cell_at(2, 2), start + 16'd690);
@@ -1114,7 +1275,7 @@ module ptf_tb;
     // Gaps against the window and the age
     ring_write(7'h03, 16'h1002);
     settle_config();
-    trigger_case("gap W-1 opens", 1);
+    trigger_case("gap W-1 opens", 1, 1, 2);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(29, 1, 0, cell_at(1, 2), start + 16'd639);
@@ -1144,7 +1305,7 @@ module ptf_tb;
     photon(20 + 1024, 1, 0, cell_at(1, 2), start + 16'hFFFF);
     separate(1300);
 
-    trigger_case("held state across a timestamp wrap", 1);
+    trigger_case("held state across a timestamp wrap", 1, 1, 2);
     start = ts_of(bench_cycle + 20);
     photon(20, 2, 0, cell_at(7, 7), start);
     photon(20 + 1030, 3, 0, cell_at(7, 8), ts_of(bench_cycle + 20 + 1030));
@@ -1155,7 +1316,7 @@ module ptf_tb;
     ring_write(7'h03, 16'h0404);
     ring_write(7'h04, 16'd100);
     settle_config();
-    trigger_case("batch across the window end", 1);
+    trigger_case("batch across the window end", 1, 1, 5);
     photon(20, 0, 0, cell_at(1, 1), 16'd1000);
     photon(21, 0, 0, cell_at(2, 1), 16'd1095);
     photon(21, 0, 1, cell_at(2, 2), 16'd1101);
@@ -1170,7 +1331,7 @@ module ptf_tb;
     ring_write(7'h03, 16'h0502);
     ring_write(7'h04, 16'd640);
     settle_config();
-    trigger_case("close after CLOSE batches", 0);
+    trigger_case("close after CLOSE batches", 0, 2, 4, 3);
     start = ts_of(bench_cycle + 20);
     photon(20, 0, 0, cell_at(1, 1), start);
     photon(21, 1, 0, cell_at(1, 2), start + 16'd64);
@@ -1184,7 +1345,7 @@ module ptf_tb;
     // Limits of N and CLOSE
     ring_write(7'h03, 16'h0200);
     settle_config();
-    trigger_case("N = 0 acts as 1", 1);
+    trigger_case("N = 0 acts as 1", 1, 1, 2);
     photon(20, 0, 0, cell_at(1, 1), ts_of(bench_cycle + 20));
     photon(22, 1, 0, cell_at(1, 2), ts_of(bench_cycle + 22));
     separate(300);
@@ -1196,7 +1357,7 @@ module ptf_tb;
     for (int index = 0; index < 7; index++)
       photon(20, index % 4, index / 4, cell_at(8, index), start + 16'(index));
     separate(300);
-    trigger_case("N = 12 acts as 8, eight photons", 1);
+    trigger_case("N = 12 acts as 8, eight photons", 1, 1, 8);
     start = ts_of(bench_cycle + 20);
     for (int index = 0; index < 8; index++)
       photon(20, index % 4, index / 4, cell_at(8, index), start + 16'(index));
@@ -1204,21 +1365,22 @@ module ptf_tb;
 
     ring_write(7'h03, 16'h0001);
     settle_config();
-    trigger_case("CLOSE = 0 acts as 1", 0);
-    photon_train(20, 5, 1, ts_of(bench_cycle + 20), 64);
+    trigger_case("CLOSE = 0 acts as 1", 0, 3, 2, 2, 1);
+    for (int index = 0; index < 5; index++)
+      photon(20 + index, 1, index % 4, cell_at(index, 3 * index), ts_of(bench_cycle + 20 + index));
     separate(300);
 
     // Batch order: equal timestamps, then a wrap inside the batch
     ring_write(7'h03, 16'h0108);
     settle_config();
-    trigger_case("equal timestamps", 1);
+    trigger_case("equal timestamps", 1, 1, 8);
     start = ts_of(bench_cycle + 20);
     for (int bank = 3; bank >= 0; bank--)
       for (int lane = 0; lane < 4; lane++)
         photon(20, bank, lane, cell_at(lane, bank), start);
     separate(300);
 
-    trigger_case("wrap inside a batch", 1);
+    trigger_case("wrap inside a batch", 1, 1, 8);
     photon(20, 0, 0, cell_at(1, 1), 16'h0005);
     photon(20, 0, 1, cell_at(1, 2), 16'hFFF0);
     photon(20, 1, 0, cell_at(1, 3), 16'h0000);
@@ -1228,6 +1390,9 @@ module ptf_tb;
     photon(20, 3, 0, cell_at(1, 7), 16'h0001);
     photon(20, 3, 3, cell_at(1, 8), 16'hFFF1);
     separate(300);
+    trigger_case("", 1);
+    if (model.events[$].photons[0][15:0] != 16'hFFF0 || model.events[$].photons[7][15:0] != 16'h0010)
+      fail("bench", "model order across the timestamp wrap");
 
     check_counters("trigger cases");
   endtask
@@ -1235,14 +1400,6 @@ module ptf_tb;
   // ------------------------------------------------------------------------
   // Event link: stalls and drops
   // ------------------------------------------------------------------------
-
-  task automatic event_series(int count, int spacing, int length);
-    for (int index = 0; index < count; index++)
-      for (int batch = 0; batch < length; batch++)
-        for (int bank = 0; bank < 4; bank++)
-          photon(10 + index * spacing + batch, bank, batch % 4, cell_at(batch % 16, bank + 4 * (index % 3)),
-                 ts_of(bench_cycle + 10 + index * spacing + batch) + 16'(bank));
-  endtask
 
   task automatic run_link();
     bit [15:0] dropped_early;
@@ -1253,8 +1410,7 @@ module ptf_tb;
     // evt_ready toggling every cycle
     ready_policy = READY_TOGGLE;
     event_series(12, 60, 5);
-    for (int index = 0; index < 6; index++)
-      full_cycle(12 * 60 + 20 + index, ts_of(bench_cycle + 12 * 60 + 20 + index), 63);
+    burst(12 * 60 + 20, 6, ts_of(bench_cycle + 12 * 60 + 20), 64, 63);
     wait_cycles(12 * 60 + 300);
     check_counters("evt_ready toggling");
 
@@ -1262,8 +1418,7 @@ module ptf_tb;
     ready_policy = READY_LOW;
     event_series(16, 40, 3);
     wait_cycles(16 * 40 + 100);
-    for (int index = 0; index < 20; index++)
-      full_cycle(10 + index, ts_of(bench_cycle + 10 + index), 63);
+    burst(10, 20, ts_of(bench_cycle + 10), 64, 63);
     wait_cycles(200);
     wait_cycles(STALE_CYCLES);
     ring_read(7'h11, dropped_early);
@@ -1284,30 +1439,6 @@ module ptf_tb;
   // ------------------------------------------------------------------------
   // Filter: saturation, window edges, bank edges, threshold and mask
   // ------------------------------------------------------------------------
-
-  // Hits at the start of every 64-cycle period keep the 2 x 2 hot cells of
-  // every bank at the count maximum. Their timestamps are spread so that
-  // these hits never open an event themselves.
-  task automatic hot_cells();
-    hot_base = bench_cycle + 10;
-    hot_on = 1;
-    fork
-      begin
-        int period;
-        period = 0;
-        while (hot_on) begin
-          for (int step = 0; step < 3; step++)
-            for (int bank = 0; bank < 4; bank++)
-              for (int lane = 0; lane < 4; lane++)
-                plan_hit(hot_base + 64 * period + step, bank, lane, cell_at(5 + lane / 2, 5 + lane % 2),
-                         16'(period * 8000 + step * 2000 + (bank * 4 + lane) * 100));
-          period++;
-          while (bench_cycle < hot_base + 64 * period - 20)
-            @(cycle_done);
-        end
-      end
-    join_none
-  endtask
 
   // Sixteen hits on the hot cells, none of them counted, 20 cycles into the
   // next free period
@@ -1433,7 +1564,8 @@ module ptf_tb;
     hot_setting(7'h04, 16'd64);
     hot_setting(7'h01, 16'h0001);
     expect_no_drop = 1;
-    hot_cells();
+    hot_base = bench_cycle + 10;
+    hot_on = 1;
     wait_cycles(200);
     events_before = model.events_opened;
     hot_probe();
@@ -1502,7 +1634,7 @@ module ptf_tb;
       fail("interface 4", $sformatf("THRESHOLD reads %h after back-to-back writes", value));
 
     // A transaction cut after two frames is ignored
-    ring_transfer(1'b1, 7'h01, 16'h0505, 2, value);
+    ring_write(7'h01, 16'h0505, 2);
     expect_register(7'h01, 16'h1234 & register_mask(7'h01), "interface 4");
     wait_cycles(STALE_CYCLES);
     expect_register(7'h10, 16'h0000, "interface 3");
@@ -1584,19 +1716,95 @@ module ptf_tb;
     ready_enable = 4'hF;
     ready_check_on = 1;
 
+    -> run_start;
+  end
+
+  // Each run has its own process. Verilator inlines every task into its
+  // caller, and one process holding all runs becomes a coroutine that the
+  // C++ compiler takes very long to build.
+  event run_start;
+
+  initial begin
+    @(run_start);
     case (test_name)
-      "workload":   run_workload();
-      "idle":       run_idle();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "burst":      run_burst();
-      "trigger":    run_trigger();
-      "link":       run_link();
-      "filter":     run_filter();
-      "config":     run_config();
-      default:      fail("8", $sformatf("unknown test %s", test_name));
+      "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config": ;
+      default: begin
+        fail("8", $sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "idle") begin
+      run_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "burst") begin
+      run_burst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "trigger") begin
+      run_trigger();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "link") begin
+      run_link();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "filter") begin
+      run_filter();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "config") begin
+      run_config();
+      finish_run();
+    end
   end
 
 endmodule
