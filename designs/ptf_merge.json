@@ -4,9 +4,6 @@
     "rtl/ptf_pkg.sv",
     "rtl/common/ptf_clock_gate.sv",
     "rtl/common/ptf_ram_256x64.sv",
-    "rtl/common/ptf_regfile_64x64.sv",
-    "rtl/common/ptf_reset_sync.sv",
-    "rtl/common/ptf_sync.sv",
     "rtl/merge/ptf_merge.sv",
     "rtl/merge/ptf_merge_exchange.sv",
     "rtl/merge/ptf_merge_link.sv",
@@ -33,6 +30,9 @@
   "bench": {
     "top": "ptf_tb",
     "files": [
+      "rtl/common/ptf_regfile_64x64.sv",
+      "rtl/common/ptf_reset_sync.sv",
+      "rtl/common/ptf_sync.sv",
       "rtl/bank/ptf_bank_pkg.sv",
       "rtl/bank/ptf_bank.sv",
       "rtl/bank/ptf_bank_intake.sv",
