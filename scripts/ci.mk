@@ -6,10 +6,12 @@ CI_DIR    := $(BUILD)/ci
 CI_JOBS   ?= 8
 ci_levels := ptf_bank ptf_merge ptf_top
 
-# Function checks of each level, with the bench of the top
-ci_checks_ptf_top   ?= lock,design,bench,mutants
-ci_checks_ptf_bank  ?= lock,design,bench,mutants
-ci_checks_ptf_merge ?= lock,design,bench,mutants
+# Function checks of each level, with the bench of the top. The top's
+# mutants are drawn over every module of the design, the partitions' RTL
+# included, so the partitions run their bench without a second draw.
+ci_checks_ptf_top   ?= lock,design,bench,coverage,mutants
+ci_checks_ptf_bank  ?= lock,design,bench
+ci_checks_ptf_merge ?= lock,design,bench
 
 .PHONY: ci ci-function ci-layout ci-early $(ci_levels:%=ci-function-%) $(ci_levels:%=ci-early-%)
 ci: ci-function ci-layout ci-early
