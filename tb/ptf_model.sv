@@ -99,8 +99,9 @@ package ptf_model_pkg;
     bit [31:0]       photons[$];
 
     function string describe();
-      return $sformatf("batch %0d count %0d%s", open_batch, photons.size(),
-                       closed ? "" : " (still open)");
+      if (closed)
+        return $sformatf("batch %0d count %0d", open_batch, photons.size());
+      return $sformatf("batch %0d count %0d, still open", open_batch, photons.size());
     endfunction
   endclass
 
@@ -201,10 +202,11 @@ package ptf_model_pkg;
     // the caller, because the core runs on reset values until its refresh.
     function void reset();
       cycle = 0;
-      foreach (count_grid[row, column]) begin
-        count_grid[row][column] = 0;
-        sum_grid[row][column] = 0;
-      end
+      for (int row = 0; row < SIDE; row++)
+        for (int column = 0; column < SIDE; column++) begin
+          count_grid[row][column] = 0;
+          sum_grid[row][column] = 0;
+        end
       foreach (stored[index])
         stored[index].delete();
       foreach (waiting[index])
@@ -310,11 +312,8 @@ package ptf_model_pkg;
 
       // Leaving row, then counted hits
       slot = cycle % WINDOW;
-      foreach (stored[slot][index]) begin
-        int site;
-        site = stored[slot][index];
-        add_count(site / SIDE, site % SIDE, -1);
-      end
+      for (int index = 0; index < stored[slot].size(); index++)
+        add_count(stored[slot][index] / SIDE, stored[slot][index] % SIDE, -1);
       stored[slot].delete();
       for (int site = 0; site < SIDE * SIDE; site++)
         if (entering[site]) begin

@@ -120,53 +120,50 @@ module ptf_tb;
 
   ptf_model    model;
   ptf_config   reset_config;
-  core_state_t core_state;
-  int          bench_cycle;
-  int          reset_age;
-  bit          saw_ready_low;
-  bit          auto_time_load;
-  bit [31:0]   auto_time_value;
-  bit          time_load_request;
-  bit [31:0]   time_load_value;
+  core_state_t core_state = CORE_RESET;
+  int          bench_cycle = 0;
+  int          reset_age = 0;
+  bit          saw_ready_low = 0;
+  bit          auto_time_load = 1;
+  bit [31:0]   auto_time_value = 32'hFFFF_FF00;
+  bit          time_load_request = 0;
+  bit [31:0]   time_load_value = 0;
   event        cycle_done;
+  event        run_start;
 
   // Ready checks, applied once the enable bits have settled
-  bit          ready_check_on;
-  bit [3:0]    ready_enable;
+  bit          ready_check_on = 0;
+  bit [3:0]    ready_enable = 0;
 
   // Directed traffic
-  bit          first_cycle_hits;
-  bit          hot_on;
-  int          hot_base;
-  int          burst_from;
-  int          burst_length;
-  bit [15:0]   burst_ts;
-  int          burst_ts_step;
-  int          burst_jitter;
-  int          series_from;
-  int          series_count;
-  int          series_spacing;
-  int          series_length;
+  bit          first_cycle_hits = 0;
+  bit          hot_on = 0;
+  int          hot_base = 0;
+  int          burst_from = 0;
+  int          burst_length = 0;
+  bit [15:0]   burst_ts = 0;
+  int          burst_ts_step = 0;
+  int          burst_jitter = 0;
+  int          series_from = 0;
+  int          series_count = 0;
+  int          series_spacing = 0;
+  int          series_length = 0;
 
   // Workload measurement
-  bit          measure_on;
-  longint      measured_hits;
-  longint      measured_cycles;
+  bit          measure_on = 0;
+  longint      measured_hits = 0;
+  longint      measured_cycles = 0;
 
   initial begin
     model = new();
     reset_config = new();
-    core_state = CORE_RESET;
-    bench_cycle = 0;
-    auto_time_load = 1;
-    auto_time_value = 32'hFFFF_FF00;
   end
 
   // ========================================================================
   // Error reporting
   // ========================================================================
 
-  int errors;
+  int errors = 0;
 
   function automatic void fail(string section, string message);
     errors++;
@@ -197,7 +194,7 @@ module ptf_tb;
 
   // Random traffic: per-lane probability in 1/65536 a cycle, drawn from
   // each bank's candidate cells.
-  int          lane_rate[4];
+  int          lane_rate[4] = '{0, 0, 0, 0};
   int          region[4][$];
 
   function automatic bit [15:0] ts_of(int cycle);
@@ -417,23 +414,22 @@ module ptf_tb;
 
   typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_RANDOM} ready_policy_t;
 
-  ready_policy_t ready_policy;
-  bit            link_holding;
-  bit [63:0]     link_held_word;
-  int            link_idle_cycles;
+  ready_policy_t ready_policy = READY_HIGH;
+  bit            link_holding = 0;
+  bit [63:0]     link_held_word = 0;
+  int            link_idle_cycles = 0;
 
   // Event in reception
-  int            words_left;
-  bit [63:0]     header;
+  int            words_left = 0;
+  bit [63:0]     header = 0;
   bit [31:0]     received[$];
-  int            photons_expected;
+  int            photons_expected = 0;
 
   // Scoreboard
-  bit            expect_no_drop;
-  bit            check_time;
-  int            next_event;
-  int            delivered;
-  int            drops_seen;
+  bit            expect_no_drop = 0;
+  bit            check_time = 1;
+  int            next_event = 0;
+  int            delivered = 0;
 
   function automatic void link_reset();
     words_left = 0;
@@ -441,7 +437,6 @@ module ptf_tb;
     link_holding = 0;
     next_event = 0;
     delivered = 0;
-    drops_seen = 0;
   endfunction
 
   function automatic void link_cycle();
@@ -550,7 +545,6 @@ module ptf_tb;
                             header[31:0], model.event_time(model.events[found])));
     if (header[55:48] != ((skipped > 255) ? 255 : skipped))
       fail("4.3", $sformatf("header dropped field %0d after %0d skipped events", header[55:48], skipped));
-    drops_seen += skipped;
     next_event = found + 1;
     delivered++;
   endfunction
@@ -579,20 +573,20 @@ module ptf_tb;
   ring_request_t ring_queue[$];
   bit [15:0]     ring_result[int];
   bit            ring_done[int];
-  int            ring_next_id;
-  int            ring_cycle;
+  int            ring_next_id = 0;
+  int            ring_cycle = 0;
   event          ring_cycle_done;
 
   // Register image as the ring should hold it
   bit [15:0]     ring_image[5];
-  bit            ring_accepting;
-  int            ring_grace;
-  bit            back_to_back;
+  bit            ring_accepting = 0;
+  int            ring_grace = 2;
+  bit            back_to_back = 0;
 
-  ring_request_t ring_current;
-  int            ring_frame;
-  ring_echo_t    ring_echo;
-  bit [15:0]     ring_read_value;
+  ring_request_t ring_current = '0;
+  int            ring_frame = -1;
+  ring_echo_t    ring_echo = '0;
+  bit [15:0]     ring_read_value = 0;
 
   initial begin
     ring_image[0] = CTRL_RESET;
@@ -600,8 +594,6 @@ module ptf_tb;
     ring_image[2] = MASK_RESET;
     ring_image[3] = TRIGGER_RESET;
     ring_image[4] = WINDOW_RESET;
-    ring_frame = -1;
-    ring_grace = 2;
   end
 
   function automatic bit [15:0] register_mask(bit [6:0] address);
@@ -729,11 +721,11 @@ module ptf_tb;
   typedef enum int {STEP_WRITE, STEP_READ, STEP_REGISTER, STEP_SETTLE, STEP_CORE_RESET,
                     STEP_RING_RESET, STEP_DRAIN, STEP_COUNTERS} step_t;
 
-  step_t     step_kind;
-  bit        step_busy;
-  bit [6:0]  step_address;
-  bit [15:0] step_data;
-  int        step_count;
+  step_t     step_kind = STEP_WRITE;
+  bit        step_busy = 0;
+  bit [6:0]  step_address = 0;
+  bit [15:0] step_data = 0;
+  int        step_count = 0;
   string     step_text;
 
   task automatic run_step(step_t kind);
@@ -1192,7 +1184,7 @@ module ptf_tb;
   // Event-open rule, directed
   // ------------------------------------------------------------------------
 
-  int    case_first_event;
+  int    case_first_event = 0;
   string case_name;
   int    case_sizes[$];
 
@@ -1689,8 +1681,6 @@ module ptf_tb;
       lane_valid[bank] = '0;
       lane_data[bank] = '0;
     end
-    ready_policy = READY_HIGH;
-    check_time = 1;
     #1;
     void'($urandom(seed));
     auto_time_load = (test_name != "config");
@@ -1719,11 +1709,9 @@ module ptf_tb;
     -> run_start;
   end
 
-  // Each run has its own process. Verilator inlines every task into its
-  // caller, and one process holding all runs becomes a coroutine that the
-  // C++ compiler takes very long to build.
-  event run_start;
-
+  // Each run has its own process. Every task is inlined into its caller
+  // when verilated, and one process holding all runs became a coroutine
+  // that the C++ compiler took very long to build.
   initial begin
     @(run_start);
     case (test_name)
