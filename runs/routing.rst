@@ -89,11 +89,10 @@ detailed routing.
 4 Sign-off trials and fixes
 ===========================
 
-The routed layouts were checked with ``signoff run`` from configurations in
-the build folder that differ from ``signoff/ptf_bank.toml`` and
-``signoff/ptf_merge.toml`` only in their design file, because the design
-files under ``designs/`` do not exist yet. These trials do not count as
-sign-off. On the first route the bank failed two checks:
+Before the design files landed, the routed layouts were checked with
+``signoff run`` from configurations in the build folder that differ from
+``signoff/ptf_bank.toml`` and ``signoff/ptf_merge.toml`` only in a stand-in
+design file without a bench. These trials do not count as sign-off. On the first route the bank failed two checks:
 
 .. code-block:: text
 
@@ -131,44 +130,52 @@ Hold slack, func FF (ps)             8.7           10.0
 5 Sign-off runs
 ===============
 
-``signoff run signoff/ptf_bank.toml`` and ``signoff run
-signoff/ptf_merge.toml`` were run on the third route, one after the other.
-Both stopped at once with ``there is no file designs/ptf_bank.json`` (and
-``ptf_merge.json``), so no check of the layout ran in them. The same
-configurations with a stand-in design file, which names no bench, were then
-run whole. The table gives their main figures.
+``signoff run signoff/ptf_bank.toml -j 8 --record`` and then the same for
+``ptf_merge`` were run whole on the third route, once the design files had
+landed. A first call of each, made before that, stopped at once on the
+missing design file. The table gives the main figures of the whole runs.
 
 ==================================== ============= =============
 Sign-off figure                      ptf_bank      ptf_merge
 ==================================== ============= =============
-Setup slack, func SS (ps)            33.2          23.5
-Hold slack, func FF (ps)             10.0          8.7
+Setup slack, worst mode (ps)         33.2          23.5
+Hold slack, worst mode (ps)          10.0          8.7
 Clock latency, SS (ps)               161.5         169.6
 Clock skew (ps)                      24.1          23.8
 Clock pin slew at TT (ps)            28.6          25.1
 Router and DRC markers               0             0
-Utilization                          49.87%        53.02%
+Cell area (um2)                      4,552.2       4,050.4
+Run time (min)                       14            15
 ==================================== ============= =============
 
 Setup and hold were met in all three modes at SS, TT and FF. Placement,
 macros, grid, routing, antenna, DRC (apart from the stock classes), LVS,
 equivalence with the synthesized netlist, the RTL match, crossings,
 parasitics, corners, clocks, electrical, sdc, constrained and exceptions
-passed every item of their own, in both levels. Each still fails on its row
-in ``signoff/pending``, under which nothing fails any more. The merge's
-structure check also reports three ``[[allow]]`` entries for constant
-outputs (``evt_data[59]``, ``[60]`` and ``[62]``) that match no finding.
-These bits come from link registers in the synthesized netlist as well, so
-the check does not see them as tied. The check excerpts are kept in
-``ptf_bank_signoff.txt`` and ``ptf_merge_signoff.txt``.
+passed every item of their own in both levels, and so did structure in the
+bank. Each still fails on its row in ``signoff/pending``, under which
+nothing fails any more. The verdict of both runs is SIGNOFF FAIL.
+
+The bench did not build in either run, so bench, coverage, mutants,
+gate-level simulation, power and IR have no result:
+
+.. code-block:: text
+
+   ptf_bank   error run: the bench does not build: %Error-MODMISSING: rtl/common/ptf_ram_256x64.sv:14:3: Cannot find file containing module: 'fakeram_256x64'
+   ptf_merge  error run: the bench does not build: %Error-MODMISSING: rtl/common/ptf_regfile_64x64.sv:17:3: Cannot find file containing module: 'fakeregfile_64x64'
+
+The top bench builds both partitions, but each configuration names only its
+own SRAM under ``[[macro]]``. The merge's structure check also reports
+three ``[[allow]]`` entries for constant outputs (``evt_data[59]``, ``[60]``
+and ``[62]``) that match no finding. These bits come from link registers in
+the synthesized netlist too, so the check does not see them as tied. The
+check lines are kept in ``ptf_bank_signoff.txt`` and
+``ptf_merge_signoff.txt``, and the figures that the runs recorded in
+``signoff.csv``.
 
 6 Not covered
 =============
 
-The bench, coverage, mutants, gate-level simulation, power and IR checks
-need the design files and were not run. No run has been recorded in
-``runs/signoff.csv``. The DRC deck ran on 36 sampled windows of each die.
-The SRAMs have typical views only, so paths through them are estimates.
-The timing views written from the routed databases (``make views
-VIEW_STAGE=final``) still use ideal clocks and placement estimates, so the
-clock tree paths in them are zero.
+Nothing that needs the bench was judged, and neither level is signed off.
+The DRC deck ran on 36 sampled windows of each die. The SRAMs have typical
+views only, so paths through them are estimates.
