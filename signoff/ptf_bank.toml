@@ -35,6 +35,11 @@ sdc  = ["constraints/ptf_bank/capture.sdc"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The bench builds the whole top, so the merge's SRAM needs its model too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

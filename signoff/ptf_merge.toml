@@ -34,6 +34,11 @@ sdc  = ["constraints/ptf_merge/capture.sdc"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# The bench builds the whole top, so the banks' SRAM needs its model too.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
@@ -62,11 +67,6 @@ reason = "the spare configuration bit is wired now and read by the event hold-of
 what   = "constant_output"
 names  = ["sts_spare"]
 reason = "the spare status bit stays low until the first late change drives it"
-
-[[allow]]
-what   = "constant_output"
-names  = ["evt_data[59]", "evt_data[60]", "evt_data[62]"]
-reason = "these bits are 0 in the header marker 0xA5 and reserved in every photon field, so no link word sets them"
 
 # --------------------------------------------------------------------------
 # Port budgets, derived from the top budgets in doc/timing_budget.rst
