@@ -65,7 +65,7 @@ module ptf_bank
   logic                          entry_any;
   logic [CELLS-1:0]              stored_row;
   logic [CELLS-1:0]              leaving_row;
-  logic                          read_filled;
+  logic                          read_live;
   logic [LANES-1:0]              delayed_valid;
   logic [LANES-1:0][HIT_W-1:0]   delayed_hit;
   logic [CELLS-1:0][COUNT_W-1:0] count_aligned;
@@ -87,13 +87,14 @@ module ptf_bank
   ptf_bank_memory u_memory (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .stored_row    (stored_row),
     .lane_valid    (lane_valid),
     .lane_hit      (lane_hit),
     .leaving_row   (leaving_row),
     .delayed_valid (delayed_valid),
     .delayed_hit   (delayed_hit),
-    .read_filled   (read_filled)
+    .read_live     (read_live)
   );
 
   ptf_bank_window u_window (
@@ -103,7 +104,7 @@ module ptf_bank
     .lane_valid      (lane_valid),
     .lane_hit        (lane_hit),
     .leaving_row     (leaving_row),
-    .leaving_filled  (read_filled),
+    .leaving_live    (read_live),
     .entry_row       (entry_row),
     .entry_any       (entry_any),
     .stored_row      (stored_row),
@@ -148,7 +149,7 @@ module ptf_bank
     .scan_en       (scan_en),
     .delayed_valid (delayed_valid),
     .delayed_hit   (delayed_hit),
-    .read_filled   (read_filled),
+    .read_live     (read_live),
     .pass          (pass),
     .surv_valid    (surv_valid),
     .surv_addr     (surv_addr),

@@ -8,54 +8,100 @@ module ptf_bank_memory
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [CELLS-1:0]            stored_row,
   input  logic [LANES-1:0]            lane_valid,
   input  logic [LANES-1:0][HIT_W-1:0] lane_hit,
   output logic [CELLS-1:0]            leaving_row,
   output logic [LANES-1:0]            delayed_valid,
   output logic [LANES-1:0][HIT_W-1:0] delayed_hit,
-  output logic                        read_filled
+  output logic                        read_live
 );
 
   // --------------------------------------------------------------------------
-  // Addresses and fill counter
+  // Addresses
   // --------------------------------------------------------------------------
 
   // The ring row of count cycle c is written in cycle c + 3 and read in
   // cycle c + 64, so the read address runs three ahead of the write address.
   // Lanes accepted in cycle c share these addresses: written in c + 1, read
   // in c + 62, and registered for the flag select in c + 64.
-  localparam int READ_LEAD   = 3;
-  localparam int ADDRESS_W   = $clog2(WINDOW);
-  localparam int FILL_CYCLES = WINDOW - READ_LEAD + 1;
+  localparam int READ_LEAD = 3;
+  localparam int ADDRESS_W = $clog2(WINDOW);
 
   logic [ADDRESS_W-1:0] write_address;
   logic [ADDRESS_W-1:0] read_address;
   logic                 memory_enable;
-  logic [ADDRESS_W-1:0] fill_count;
-  logic                 fill_done;
-  logic                 fill_done_q;
-
-  // The first address written after reset is read back in cycle FILL_CYCLES
-  assign fill_done = (fill_count == ADDRESS_W'(FILL_CYCLES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= ADDRESS_W'(WINDOW - READ_LEAD);
       read_address  <= '0;
       memory_enable <= 1'b0;
-      fill_count    <= '0;
-      fill_done_q   <= 1'b0;
-      read_filled   <= 1'b0;
     end else begin
       write_address <= write_address + 1'b1;
       read_address  <= read_address + 1'b1;
       memory_enable <= 1'b1;
-      fill_count    <= fill_count + ADDRESS_W'(!fill_done);
-      fill_done_q   <= fill_done;
-      read_filled   <= fill_done_q;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Written-row record
+  // --------------------------------------------------------------------------
+
+  // One bit an address, set while the word last written there holds a set
+  // ring bit or a valid lane. A core reset clears it, so a word not written
+  // since the reset is read as zero, whatever the SRAMs kept or powered up
+  // with. The read-back registers load only behind a set bit.
+  logic [WINDOW-1:0] row_written;
+  logic              write_any;
+  logic              record_enable;
+  logic              record_clk;
+  logic              word_live;
+  logic              write_live;
+  logic              read_clk;
+
+  // An address is read three cycles before it is written, so the bit read
+  // then, delayed, is the bit being replaced. This keeps the 64-to-1 select
+  // off the gate enable.
+  assign write_any     = |stored_row | |lane_valid;
+  assign record_enable = (memory_enable & (write_live != write_any)) | !rst_n;
+
+  ptf_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (!rst_n) begin
+      row_written <= '0;
+    end else begin
+      row_written[write_address] <= write_any;
+    end
+  end
+
+  // word_live comes with the SRAM read data and read_live with the
+  // read-back registers, which it qualifies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_live  <= 1'b0;
+      read_live  <= 1'b0;
+      write_live <= 1'b0;
+    end else begin
+      word_live  <= row_written[read_address];
+      read_live  <= word_live;
+      write_live <= read_live;
+    end
+  end
+
+  ptf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (word_live),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Occupancy ring, SRAM k holds grid rows 4k to 4k + 3
@@ -74,7 +120,7 @@ module ptf_bank_memory
       .read_data     (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       leaving_row[STRIPE_W*stripe +: STRIPE_W] <= read_data;
     end
   end
@@ -110,7 +156,7 @@ module ptf_bank_memory
       .read_data     (read_data)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       delayed_hit[2*pair]     <= read_data[0 +: HIT_W];
       delayed_valid[2*pair]   <= read_data[HIT_W];
       delayed_hit[2*pair+1]   <= read_data[LANE_W +: HIT_W];

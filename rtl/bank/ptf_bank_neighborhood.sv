@@ -60,7 +60,20 @@ module ptf_bank_neighborhood
     corner_q <= edge_corner_in;
   end
 
-  always_ff @(posedge clk) begin
+  // The loaded flags are mostly zero, so they load only around a change
+  logic edge_loaded_enable;
+  logic edge_loaded_clk;
+
+  assign edge_loaded_enable = edge_enable | |east_loaded | |south_loaded | corner_loaded;
+
+  ptf_clock_gate u_edge_loaded_gate (
+    .clk         (clk),
+    .enable      (edge_loaded_enable),
+    .test_enable (scan_en),
+    .gated_clk   (edge_loaded_clk)
+  );
+
+  always_ff @(posedge edge_loaded_clk) begin
     east_loaded   <= east_differs | {GROUP_GRID{!rst_n}};
     south_loaded  <= south_differs | {GROUP_GRID{!rst_n}};
     corner_loaded <= corner_differs | !rst_n;
@@ -213,9 +226,29 @@ module ptf_bank_neighborhood
     assign mask_in_use[group] = mask_used_q;
   end
 
-  always_ff @(posedge clk) begin
+  logic row_sum_loaded_clk;
+  logic sum_loaded_clk;
+
+  ptf_clock_gate u_row_sum_loaded_gate (
+    .clk         (clk),
+    .enable      (|row_sum_enable | |row_sum_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (row_sum_loaded_clk)
+  );
+
+  ptf_clock_gate u_sum_loaded_gate (
+    .clk         (clk),
+    .enable      (|sum_enable | |sum_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (sum_loaded_clk)
+  );
+
+  always_ff @(posedge row_sum_loaded_clk) begin
     row_sum_loaded <= row_sum_enable;
-    sum_loaded     <= sum_enable;
+  end
+
+  always_ff @(posedge sum_loaded_clk) begin
+    sum_loaded <= sum_enable;
   end
 
   // --------------------------------------------------------------------------

@@ -10,7 +10,7 @@ module ptf_bank_select
   input  logic                            scan_en,
   input  logic [LANES-1:0]                delayed_valid,
   input  logic [LANES-1:0][HIT_W-1:0]     delayed_hit,
-  input  logic                            read_filled,
+  input  logic                            read_live,
   input  logic [CELLS-1:0]                pass,
   output logic [SURV_LANES-1:0]           surv_valid,
   output logic [SURV_LANES*ADDR_W-1:0]    surv_addr,
@@ -41,7 +41,7 @@ module ptf_bank_select
     logic             lane_clk;
     logic [HIT_W-1:0] hit_q;
 
-    assign lane_valid           = delayed_valid[lane] & read_filled;
+    assign lane_valid           = delayed_valid[lane] & read_live;
     assign lane_pass_next[lane] = lane_valid & pass[delayed_hit[lane][TS_W +: ADDR_W]];
 
     ptf_clock_gate u_gate (
@@ -58,7 +58,32 @@ module ptf_bank_select
     assign lane_hit[lane] = hit_q;
   end
 
-  always_ff @(posedge clk) begin
+  // --------------------------------------------------------------------------
+  // Valid bit gate
+  // --------------------------------------------------------------------------
+
+  // Pass and survivor valid bits share one gate, open while any of them or
+  // any delayed lane is set. Lane valid stands in for the pass flags, which
+  // stay off the enable.
+  logic [SURV_LANES-1:0] stage_valid [OUTPUT_STAGES+1];
+  logic                  valid_any;
+  logic                  valid_clk;
+
+  always_comb begin
+    valid_any = (|delayed_valid & read_live) | |lane_pass;
+    for (int stage = 0; stage <= OUTPUT_STAGES; stage++) begin
+      valid_any = valid_any | |stage_valid[stage];
+    end
+  end
+
+  ptf_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_any | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       lane_pass <= '0;
     end else begin
@@ -125,8 +150,7 @@ module ptf_bank_select
   // Survivor stages
   // --------------------------------------------------------------------------
 
-  logic [SURV_LANES-1:0]            stage_valid [OUTPUT_STAGES+1];
-  logic [SURV_LANES-1:0][HIT_W-1:0] stage_hit   [OUTPUT_STAGES+1];
+  logic [SURV_LANES-1:0][HIT_W-1:0] stage_hit [OUTPUT_STAGES+1];
 
   for (genvar stage = 0; stage <= OUTPUT_STAGES; stage++) begin : g_stage
     logic [SURV_LANES-1:0]            valid_in;
@@ -147,7 +171,7 @@ module ptf_bank_select
     end
 
     // A reset drops the survivors in flight
-    always_ff @(posedge clk) begin
+    always_ff @(posedge valid_clk) begin
       if (!rst_n) begin
         valid_q <= '0;
       end else begin

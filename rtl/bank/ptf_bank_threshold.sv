@@ -205,12 +205,20 @@ module ptf_bank_threshold
     maximum_q <= maximum_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      applied_maximum <= '0;
-    end else if (phase == PHASE_APPLY) begin
-      applied_maximum <= maximum_q;
-    end
+  logic apply_enable;
+  logic apply_clk;
+
+  assign apply_enable = (phase == PHASE_APPLY) | !rst_n;
+
+  ptf_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply_enable),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
+    applied_maximum <= rst_n ? maximum_q : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -238,16 +246,64 @@ module ptf_bank_threshold
 
   assign threshold_next = (total > (SCALED_W+1)'((1 << THR_W) - 1)) ? {THR_W{1'b1}} : total[THR_W-1:0];
 
+  // Settings are sampled on the free clock, since their ports reach a
+  // register first. Each later stage loads only when a register that it
+  // reads took a new value at the previous edge.
+  logic       setting_loaded;
+  logic       apply_loaded;
+  logic       product_loaded;
+  logic       scaled_loaded;
+  logic       product_enable;
+  logic       product_clk;
+  logic       scaled_clk;
+  logic       threshold_clk;
+
   always_ff @(posedge clk) begin
     gain_q            <= cfg_thr_gain;
     offset_q          <= cfg_thr_offset;
-    offset_delayed    <= offset_q;
-    offset_aligned    <= offset_delayed;
-    partial_low       <= gain_q[HALF_GAIN_W-1:0] * applied_maximum;
-    partial_high      <= gain_q[GAIN_W-1:HALF_GAIN_W] * applied_maximum;
-    scaled_q          <= product[PRODUCT_W-1:8];
-    threshold         <= threshold_next;
+    setting_loaded    <= (cfg_thr_gain != gain_q) | (cfg_thr_offset != offset_q) | !rst_n;
+    apply_loaded      <= apply_enable;
+    product_loaded    <= product_enable;
+    scaled_loaded     <= product_loaded;
     threshold_changed <= threshold_next != threshold;
+  end
+
+  assign product_enable = setting_loaded | apply_loaded | !rst_n;
+
+  ptf_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  ptf_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (product_loaded | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  ptf_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (scaled_loaded | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    offset_delayed <= offset_q;
+    partial_low    <= gain_q[HALF_GAIN_W-1:0] * applied_maximum;
+    partial_high   <= gain_q[GAIN_W-1:HALF_GAIN_W] * applied_maximum;
+  end
+
+  always_ff @(posedge scaled_clk) begin
+    offset_aligned <= offset_delayed;
+    scaled_q       <= product[PRODUCT_W-1:8];
+  end
+
+  always_ff @(posedge threshold_clk) begin
+    threshold <= threshold_next;
   end
 
 endmodule

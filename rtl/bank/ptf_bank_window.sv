@@ -12,7 +12,7 @@ module ptf_bank_window
   input  logic [LANES-1:0]              lane_valid,
   input  logic [LANES-1:0][HIT_W-1:0]   lane_hit,
   input  logic [CELLS-1:0]              leaving_row,
-  input  logic                          leaving_filled,
+  input  logic                          leaving_live,
   output logic [CELLS-1:0]              entry_row,
   output logic                          entry_any,
   output logic [CELLS-1:0]              stored_row,
@@ -85,7 +85,7 @@ module ptf_bank_window
   logic [CELLS-1:0][COUNT_W-1:0] count_next;
   logic [CELLS-1:0][COUNT_W-1:0] count_out;
 
-  assign leaving = leaving_row & {CELLS{leaving_filled}};
+  assign leaving = leaving_row & {CELLS{leaving_live}};
 
   // Only a hit that was counted is stored, so a leaving bit always has a
   // count to take back even at saturation.
@@ -154,10 +154,33 @@ module ptf_bank_window
     );
   end
 
-  // Each stage tells the next one which groups it loaded
-  always_ff @(posedge clk) begin
-    count_loaded   <= count_enable;
-    out_loaded     <= out_enable;
+  // Each stage tells the next one which groups it loaded. The flags are
+  // mostly zero, so each word loads only when it or its input has a set bit.
+  logic loaded_enable [3];
+  logic loaded_clk    [3];
+
+  assign loaded_enable[0] = |count_enable | |count_loaded;
+  assign loaded_enable[1] = |out_enable | |out_loaded;
+  assign loaded_enable[2] = |aligned_enable | |aligned_loaded;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_loaded
+    ptf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (loaded_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (loaded_clk[stage])
+    );
+  end
+
+  always_ff @(posedge loaded_clk[0]) begin
+    count_loaded <= count_enable;
+  end
+
+  always_ff @(posedge loaded_clk[1]) begin
+    out_loaded <= out_enable;
+  end
+
+  always_ff @(posedge loaded_clk[2]) begin
     aligned_loaded <= aligned_enable;
   end
 

@@ -27,7 +27,9 @@ module ptf_merge
   /* verilator lint_off UNUSEDSIGNAL */
   // Used once the scan chains are stitched in layout
   input  logic                          test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]                    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]                    scan_out
@@ -93,6 +95,7 @@ module ptf_merge
   ptf_merge_precompute u_precompute (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .trig_count    (trig_count),
     .window        (window),
     .sorted_valid  (sorted_valid),
@@ -123,6 +126,7 @@ module ptf_merge
   ptf_merge_trigger u_trigger (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .close_batches (close_batches),
     .age_batches   (age_batches),
     .window        (window),
@@ -218,6 +222,7 @@ module ptf_merge
   ptf_merge_link u_link (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .drain_seq    (drain_seq),
     .drain_valid  (drain_valid),
     .drain_sram   (drain_sram),

@@ -5,6 +5,7 @@
 module ptf_merge_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  drain_seq,
   input  logic        drain_valid,
   input  logic        drain_sram,
@@ -65,41 +66,79 @@ module ptf_merge_link (
   assign read_sram = read_seq[0];
   assign read_address = {read_seq[3:1], word};
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+  logic header_clk;
+
+  ptf_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_header | issue_word | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  ptf_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (issue_header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       sending <= 1'b0;
       read_seq <= '0;
+    end else if (issue_header) begin
+      sending <= 1'b1;
+      word <= '0;
+      last_word <= 5'((head_count - 7'd1) >> 1);
+    end else begin
+      word <= word + 5'd1;
+      if (word == last_word) begin
+        sending <= 1'b0;
+        read_seq <= read_seq + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge header_clk) begin
+    header <= {head_dropped, head_count, head_time};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       access_valid <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      if (issue_header) begin
-        sending <= 1'b1;
-        word <= '0;
-        last_word <= 5'((head_count - 7'd1) >> 1);
-      end else if (issue_word) begin
-        word <= word + 5'd1;
-        if (word == last_word) begin
-          sending <= 1'b0;
-          read_seq <= read_seq + 5'd1;
-        end
-      end
       access_valid <= issue_header | issue_word;
       capture_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_header)
-      header <= {head_dropped, head_count, head_time};
     access_header <= issue_header;
     access_sram <= read_seq[0];
     capture_header <= access_header;
     capture_sram <= access_sram;
   end
 
-  // SRAM outputs go straight into registers
-  always_ff @(posedge clk) begin
+  // SRAM outputs go straight into registers, each loaded in the cycle after
+  // a word read from its SRAM
+  logic [1:0] ram_word_clk;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_ram_word
+    ptf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access_valid & ~access_header & (access_sram == 1'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (ram_word_clk[bank])
+    );
+  end
+
+  always_ff @(posedge ram_word_clk[0]) begin
     ram0_word <= ram0_data;
+  end
+
+  always_ff @(posedge ram_word_clk[1]) begin
     ram1_word <= ram1_data;
   end
 
@@ -114,9 +153,26 @@ module ptf_merge_link (
   logic                         link_load;
   logic                         pop;
 
-  always_ff @(posedge clk) begin
-    if (capture_valid)
-      queue[queue_write] <= capture_header ? {1'b1, 5'b00000, header} : {1'b0, capture_sram ? ram1_word : ram0_word};
+  logic [52:0] capture_word;
+
+  assign capture_word = capture_header ? {1'b1, 5'b00000, header} : {1'b0, capture_sram ? ram1_word : ram0_word};
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [52:0] entry_word;
+
+    ptf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_valid & (queue_write == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= capture_word;
+    end
+
+    assign queue[entry] = entry_word;
   end
 
   // evt_ready drives the link register enable and the queue read directly,
@@ -157,8 +213,26 @@ module ptf_merge_link (
   // word is offered while the link is in reset
   assign evt_valid = word_valid & rst_n;
 
-  // Header: marker, dropped, count and time. Photon word: two 26-bit fields
+  // The link word is gated by head_stale, set when the queue head has moved
+  // since the last load, so that evt_ready stays off the gate enable. With
+  // the flag clear the register already holds the word that a load would
+  // take.
+  logic head_stale;
+  logic data_clk;
+
   always_ff @(posedge clk) begin
+    head_stale <= (link_load ? queue_count != '0 : head_stale) | (capture_valid & (queue_write == queue_read)) | !rst_n;
+  end
+
+  ptf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (head_stale),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Header: marker, dropped, count and time. Photon word: two 26-bit fields
+  always_ff @(posedge data_clk) begin
     if (link_load) begin
       if (queue_head[52])
         evt_data <= {8'hA5, queue_head[46:39], 1'b0, queue_head[38:32], 8'h00, queue_head[31:0]};

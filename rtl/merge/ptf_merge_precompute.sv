@@ -5,6 +5,7 @@
 module ptf_merge_precompute (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [3:0]           trig_count,
   input  logic [14:0]          window,
   input  logic [7:0]           sorted_valid,
@@ -68,7 +69,18 @@ module ptf_merge_precompute (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Batch words load only with a valid lane, as in the sort. Every later use
+  // of a lane word is qualified by its valid bit.
+  logic e5a_clk;
+
+  ptf_clock_gate u_e5a_gate (
+    .clk         (clk),
+    .enable      (|sorted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (e5a_clk)
+  );
+
+  always_ff @(posedge e5a_clk) begin
     for (int lane = 0; lane < 8; lane++)
       e5a_photon[lane] <= {sorted_lane[lane][26:25], sorted_lane[lane][23:0]};
     e5a_beyond <= beyond_next;
@@ -159,7 +171,16 @@ module ptf_merge_precompute (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic e5b_clk;
+
+  ptf_clock_gate u_e5b_gate (
+    .clk         (clk),
+    .enable      (|e5a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (e5b_clk)
+  );
+
+  always_ff @(posedge e5b_clk) begin
     batch_photon <= e5a_photon;
     restart_open <= chain_open;
     restart_first <= chain_first;

@@ -120,26 +120,58 @@ module ptf_merge_store (
   assign close_count = (closing_full ? pointer_opened : write_pointer) - event_base;
   assign close_end = closing_full ? pointer_next : pointer_closed;
 
-  always_ff @(posedge clk) begin
+  // ------------------------------------------------------------------------
+  // Pointer and counter gates
+  // ------------------------------------------------------------------------
+
+  // Without a command the pointers hold, except that the commit pointer of
+  // an open event with room follows the write pointer. The counters and the
+  // event's time move only at an open.
+  logic command;
+  logic pointer_clk;
+  logic open_clk;
+
+  assign command = store_close | store_expire | store_restart | store_open | store_full | (store_count != '0);
+
+  ptf_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (command | (event_open & event_room) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  ptf_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (store_open | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       commit_pointer <= '0;
       event_base <= '0;
       tentative <= 1'b0;
       event_open <= 1'b0;
-      event_room <= 1'b0;
-      alloc_seq <= '0;
-      drop_since <= '0;
-      sts_sent <= '0;
-      sts_dropped <= '0;
     end else begin
       write_pointer <= pointer_next;
       commit_pointer <= commit_next;
       event_base <= base_next;
       tentative <= tentative_now & ~store_open;
       event_open <= (event_open & ~store_close & ~store_full) | store_open;
-      if (store_open)
-        event_room <= room;
+    end
+  end
+
+  always_ff @(posedge open_clk) begin
+    if (!rst_n) begin
+      event_room <= 1'b0;
+      alloc_seq <= '0;
+      drop_since <= '0;
+      sts_sent <= '0;
+      sts_dropped <= '0;
+    end else begin
+      event_room <= room;
       if (commit) begin
         alloc_seq <= alloc_seq + 5'd1;
         drop_since <= '0;
@@ -153,7 +185,7 @@ module ptf_merge_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge open_clk) begin
     if (commit) begin
       event_time <= store_time;
       event_dropped <= drop_since;
@@ -206,7 +238,16 @@ module ptf_merge_store (
     assign slot_dropped[slot] = dropped;
   end
 
-  always_ff @(posedge clk) begin
+  logic closed_clk;
+
+  ptf_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (commit | close_record | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (closed_clk)
+  );
+
+  always_ff @(posedge closed_clk) begin
     if (!rst_n) begin
       slot_closed <= '0;
     end else begin
@@ -242,12 +283,37 @@ module ptf_merge_store (
   // word, so it is retired here.
   assign close_drained = close_record & (drain_pointer_next == close_end);
 
+  // The SRAM takes the drain word only with drain_valid, so the word loads
+  // only with a pair
+  logic drain_clk;
+  logic word_clk;
+
+  ptf_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (pair_ready | close_drained | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  ptf_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (pair_ready),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      drain_valid <= 1'b0;
+    else
+      drain_valid <= pair_ready;
+  end
+
+  always_ff @(posedge drain_clk) begin
     if (!rst_n) begin
       drain_pointer <= '0;
       drain_seq <= '0;
       drain_word <= '0;
-      drain_valid <= 1'b0;
     end else begin
       drain_pointer <= drain_pointer_next;
       drain_seq <= drain_seq + {4'b0000, pair_ready & word_last} + {4'b0000, close_drained};
@@ -255,11 +321,10 @@ module ptf_merge_store (
         drain_word <= '0;
       else if (pair_ready)
         drain_word <= drain_word + 5'd1;
-      drain_valid <= pair_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     drain_sram <= drain_seq[0];
     drain_address <= {drain_seq[3:1], drain_word};
     drain_data <= {(word_last & drain_count[0]) ? 26'd0 : staged_pair[51:26], staged_pair[25:0]};

@@ -5,6 +5,7 @@
 module ptf_merge_trigger (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [7:0]           close_batches,
   input  logic [9:0]           age_batches,
   input  logic [14:0]          window,
@@ -109,7 +110,19 @@ module ptf_merge_trigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Batch words and flags load only with a valid lane. The decision masks
+  // every flag with the valid bits, and reads a lane's restart outcome or
+  // first time only where that lane restarts.
+  logic e6_clk;
+
+  ptf_clock_gate u_e6_gate (
+    .clk         (clk),
+    .enable      (|batch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (e6_clk)
+  );
+
+  always_ff @(posedge e6_clk) begin
     e6_photon <= batch_photon;
     e6_bound <= bound_next;
     e6_held_beyond <= held_beyond_next;
@@ -269,9 +282,33 @@ module ptf_merge_trigger (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The staging buffer takes photons only where the batch had a valid lane,
+  // and the store reads the time only in the cycle after an open. An open
+  // needs a valid lane or a held state, which keeps the loop's late opening
+  // signal off the time gate.
+  logic photon_clk;
+  logic time_clk;
+
+  ptf_clock_gate u_photon_gate (
+    .clk         (clk),
+    .enable      (|e6_valid),
+    .test_enable (scan_en),
+    .gated_clk   (photon_clk)
+  );
+
+  ptf_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      ((state == HELD) | (|e6_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge photon_clk) begin
     store_photon <= e6_photon;
     store_first <= restart ? chosen_index : 3'd0;
+  end
+
+  always_ff @(posedge time_clk) begin
     store_time <= time_count;
   end
 
