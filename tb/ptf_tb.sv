@@ -193,9 +193,10 @@ module ptf_tb;
   word_queue_t plan[int];
 
   // Random traffic: per-lane probability in 1/65536 a cycle, drawn from
-  // each bank's candidate cells.
+  // each bank's candidate cells, timestamps up to spread units into the cycle.
   int          lane_rate[4] = '{0, 0, 0, 0};
   int          region[4][$];
+  int          spread = 63;
 
   function automatic bit [15:0] ts_of(int cycle);
     return 16'((cycle * 64) & 32'hFFFF);
@@ -237,6 +238,25 @@ module ptf_tb;
       for (int row = row_from; row <= row_to; row++)
         for (int column = column_from; column <= column_to; column++)
           region[bank].push_back(cell_at(row, column));
+    end
+  endfunction
+
+  // Rows and columns 14 and 15, which face the neighbours, and the outer
+  // corner
+  function automatic void traffic_edges();
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_rate[bank] = 9000;
+      region[bank].delete();
+      for (int index = 0; index < 16; index++) begin
+        region[bank].push_back(cell_at(15, index));
+        region[bank].push_back(cell_at(index, 15));
+        region[bank].push_back(cell_at(14, index));
+        region[bank].push_back(cell_at(index, 14));
+      end
+      region[bank].push_back(cell_at(0, 0));
+      region[bank].push_back(cell_at(0, 1));
+      region[bank].push_back(cell_at(1, 0));
+      region[bank].push_back(cell_at(15, 15));
     end
   endfunction
 
@@ -327,7 +347,7 @@ module ptf_tb;
           int address;
           bit [15:0] ts;
           address = region[bank][$urandom_range(region[bank].size() - 1, 0)];
-          ts = ts_of(bench_cycle) + 16'($urandom_range(63, 0));
+          ts = ts_of(bench_cycle) + 16'($urandom_range(spread, 0));
           lane_valid[bank][lane] = 1'b1;
           lane_data[bank][24 * lane +: 24] = {8'(address), ts};
         end
@@ -368,6 +388,8 @@ module ptf_tb;
   function automatic void track_core(bit [15:0] ready_now, logic [15:0] ready_raw);
     if (rst_n !== 1'b1) begin
       if (core_state != CORE_RESET) begin
+        if (words_left != 0)
+          $display("core reset at cycle %0d cuts an event with %0d words to go", bench_cycle, words_left);
         core_state = CORE_RESET;
         reset_age = 0;
         saw_ready_low = 0;
@@ -1045,7 +1067,15 @@ module ptf_tb;
     traffic_block(20000, 4, 7, 4, 7);
     wait_cycles(700);
     core_reset(12);
-    wait_cycles(700);
+
+    // Again while a 64-photon event crosses a toggling link. The burst
+    // comes before the first block ends, while the threshold is OFFSET.
+    ready_policy = READY_TOGGLE;
+    burst(5, 10, ts_of(bench_cycle + 5), 64, 63);
+    wait_cycles(5 + 79 + 30);
+    core_reset(12);
+    ready_policy = READY_HIGH;
+    wait_cycles(600);
     traffic_everywhere(12000);
     wait_cycles(300);
     core_reset(40);
@@ -1386,6 +1416,24 @@ module ptf_tb;
     if (model.events[$].photons[0][15:0] != 16'hFFF0 || model.events[$].photons[7][15:0] != 16'h0010)
       fail("bench", "model order across the timestamp wrap");
 
+    // Random batches spread over three windows, so that restarts and opens
+    // fall anywhere inside a batch
+    expect_no_drop = 0;
+    for (int round = 0; round < 4; round++) begin
+      bit [15:0] trigger_values[4];
+      int        window_values[4];
+      trigger_values = '{16'h0302, 16'h0605, 16'h0208, 16'h0103};
+      window_values = '{200, 640, 100, 64};
+      ring_write(7'h03, trigger_values[round]);
+      ring_write(7'h04, 16'(window_values[round]));
+      settle_config();
+      spread = 3 * window_values[round];
+      traffic_everywhere(12000);
+      wait_cycles(1200);
+      drain();
+    end
+    spread = 63;
+
     check_counters("trigger cases");
   endtask
 
@@ -1522,22 +1570,27 @@ module ptf_tb;
 
     // Bank edges and corners
     hot_setting(7'h01, 16'h0004);
-    for (int bank = 0; bank < 4; bank++) begin
-      lane_rate[bank] = 9000;
-      region[bank].delete();
-      for (int index = 0; index < 16; index++) begin
-        region[bank].push_back(cell_at(15, index));
-        region[bank].push_back(cell_at(index, 15));
-        region[bank].push_back(cell_at(14, index));
-        region[bank].push_back(cell_at(index, 14));
-      end
-      region[bank].push_back(cell_at(0, 0));
-      region[bank].push_back(cell_at(0, 1));
-      region[bank].push_back(cell_at(1, 0));
-      region[bank].push_back(cell_at(15, 15));
-      region[bank].push_back(cell_at(15, 15));
-    end
+    traffic_edges();
     wait_cycles(1200);
+
+    // Thresholds that follow the noisiest group, at two gains, with a
+    // different density in each bank
+    for (int round = 0; round < 2; round++) begin
+      traffic_off();
+      drain();
+      hot_setting(7'h01, (round == 0) ? 16'h4001 : 16'h7002);
+      for (int bank = 0; bank < 4; bank++) begin
+        lane_rate[bank] = 9000 + 3000 * bank;
+        region[bank].delete();
+        for (int address = 0; address < 128; address++)
+          region[bank].push_back(address);
+      end
+      wait_cycles(1500);
+    end
+    traffic_off();
+    drain();
+    hot_setting(7'h01, 16'h0004);
+    traffic_edges();
 
     // A bank disabled and enabled again during traffic
     ring_write(7'h00, 16'h000D);
