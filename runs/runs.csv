@@ -26,3 +26,9 @@ route-3,ptf_bank,aac38d8,final,31.5,0.0,9.7,0,0,4552.2,49.87,routing.rst
 route-3,ptf_merge,9521a01,5_cts,19.6,0.0,10.0,,,4008.1,52.61,routing.rst
 route-3,ptf_merge,9521a01,6_1_global_route,19.8,0.0,11.3,0,,4050.4,53.02,routing.rst
 route-3,ptf_merge,9521a01,final,21.2,0.0,9.1,0,0,4050.4,53.02,routing.rst
+gate-1,ptf_bank,5165980,5_cts,30.2,0.0,10.0,,,4613.6,50.38,idle_power.rst
+gate-1,ptf_bank,5165980,6_1_global_route,31.3,0.0,10.9,0,,4654.2,50.72,idle_power.rst
+gate-1,ptf_bank,5165980,final,38.2,0.0,9.5,0,0,4654.2,50.72,idle_power.rst
+gate-1,ptf_merge,5165980,5_cts,28.2,0.0,10.0,,,4024.0,52.76,idle_power.rst
+gate-1,ptf_merge,5165980,6_1_global_route,20.0,0.0,10.0,0,,4067.2,53.18,idle_power.rst
+gate-1,ptf_merge,5165980,final,30.5,0.0,9.0,0,0,4067.2,53.18,idle_power.rst
