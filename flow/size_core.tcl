@@ -37,7 +37,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set floorplan_utilization [expr {$core_utilization - $utilization_growth}]
+set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
 for {set round 0} {$round < 3} {incr round} {
     if {$core_shape eq "aspect"} {
         set height [expr {sqrt($core_area / $core_aspect)}]
@@ -48,7 +49,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set rows [expr {$height / $row_height}]
     set taps [expr {$rows * (2 + $width / (2.0 * $tap_distance))}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $floorplan_utilization}]
 }
 # Height to eight rows (2.16 um, also a whole number of M4 tracks), then
 # the width to the site and M5 track steps (0.432 um)
@@ -59,4 +60,5 @@ set width [expr {ceil($core_area / $height / 0.432) * 0.432}]
 set used [expr {$cell_area + $macro_area + $taps * $tap_area}]
 
 puts [format "Cells %.1f um2, macros %.1f um2, taps about %.0f" $cell_area $macro_area $taps]
-puts [format "Core %.3f x %.3f um, utilization %.1f%%" $width $height [expr {100 * $used / ($width * $height)}]]
+puts [format "Core %.3f x %.3f um, utilization %.2f%% at the floorplan, %.0f%% expected when routed" \
+    $width $height [expr {100 * $used / ($width * $height)}] [expr {100 * $core_utilization}]]

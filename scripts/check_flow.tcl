@@ -148,12 +148,17 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
+# The floorplan is held to the routed target less the growth that the clock
+# tree and repair add later.
+set floorplan_target [expr {100 * ($core_utilization - $utilization_growth)}]
 if {![dict exists $figures utilization_pct]} {
     fail "the floorplan figures hold no utilization"
-} elseif {abs([dict get $figures utilization_pct] - 100 * $core_utilization) > 1.5} {
-    fail "floorplan utilization [dict get $figures utilization_pct]% is not within 1.5% of [expr {100 * $core_utilization}]%"
+} elseif {abs([dict get $figures utilization_pct] - $floorplan_target) > 1.5} {
+    fail [format "floorplan utilization %s%% is not within 1.5 points of %.1f%% (%.0f%% less %.1f for growth)" \
+        [dict get $figures utilization_pct] $floorplan_target [expr {100 * $core_utilization}] [expr {100 * $utilization_growth}]]
 } else {
-    pass "floorplan utilization [dict get $figures utilization_pct]% against [expr {100 * $core_utilization}]%"
+    pass [format "floorplan utilization %s%% against %.1f%% (%.0f%% less %.1f for growth)" \
+        [dict get $figures utilization_pct] $floorplan_target [expr {100 * $core_utilization}] [expr {100 * $utilization_growth}]]
 }
 
 set die [$block getDieArea]

@@ -6,11 +6,15 @@
 # Outline
 # --------------------------------------------------------------------------
 
-set core_utilization 0.46
-set core_width       127.008
-set core_height       95.040
-set margin_x           0.864
-set margin_y           1.080
+# The target holds for the routed database. The clock tree, port buffers
+# and hold repair add 3.6 points after the floorplan, so the core is sized
+# for the target less that allowance.
+set core_utilization    0.46
+set utilization_growth  0.036
+set core_width        131.760
+set core_height        99.360
+set margin_x            0.864
+set margin_y            1.080
 
 # Core shape: the first outline's 114 by 86 um
 set core_shape       aspect

@@ -6,9 +6,13 @@
 # Outline
 # --------------------------------------------------------------------------
 
-set core_utilization 0.50
-set margin_x           0.864
-set margin_y           1.080
+# The target holds for the routed database. The clock tree, port buffers
+# and hold repair add 3.2 points after the floorplan, so the core is sized
+# for the target less that allowance.
+set core_utilization    0.50
+set utilization_growth  0.032
+set margin_x            0.864
+set margin_y            1.080
 
 # The core is as tall as two bank dies and the 12 um channel between them,
 # less its own margins, so its width follows from the utilization.
@@ -17,7 +21,7 @@ $bank eval [list source [file join [file dirname [info script]] .. ptf_bank setu
 set core_shape  height
 set core_height [expr {2 * ([$bank eval {set core_height}] + 2 * [$bank eval {set margin_y}]) + 12.0 - 2 * $margin_y}]
 interp delete $bank
-set core_width   50.976
+set core_width   51.840
 
 # --------------------------------------------------------------------------
 # SRAM column
