@@ -68,13 +68,258 @@ proc scan_flops {} {
 }
 
 # --------------------------------------------------------------------------
+# Registers known after reset
+# --------------------------------------------------------------------------
+
+# Three-valued function of each output pin, as a list of product terms of
+# {net inverted} literals, from the liberty function
+proc cell_terms {inst mterm} {
+    global scan_functions
+    set master [[$inst getMaster] getName]
+    set key $master/[$mterm getName]
+    if {![info exists scan_functions($key)]} {
+        set port [get_lib_pins -quiet */$key]
+        set scan_functions($key) [expr {[llength $port] ? [string map {" " ""} [get_property [lindex $port 0] function]] : ""}]
+    }
+    set function $scan_functions($key)
+    if {$function eq "" || ![regexp {^[!A-Za-z0-9_()*+]+$} $function]} {
+        return ""
+    }
+    set terms {}
+    foreach product [split $function +] {
+        set literals {}
+        foreach literal [split [string trim $product ()] *] {
+            set inverted [string match !* $literal]
+            set pin [string trimleft $literal !]
+            if {$pin eq "1" || $pin eq "0"} {
+                lappend literals [list $pin $inverted]
+                continue
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                return ""
+            }
+            lappend literals [list [$iterm getNet] $inverted]
+        }
+        lappend terms $literals
+    }
+    return $terms
+}
+
+# Values are 0, 1, k (known, either value) and x
+proc value_of {net inverted} {
+    global scan_value
+    if {$net eq "1" || $net eq "0"} {
+        set value $net
+    } elseif {$net eq "NULL" || ![info exists scan_value($net)]} {
+        return x
+    } else {
+        set value $scan_value($net)
+    }
+    expr {$value in {k x} ? $value : ($value ^ $inverted)}
+}
+
+proc and_of {values} {
+    if {"0" in $values} { return 0 }
+    if {"x" in $values} { return x }
+    if {"k" in $values} { return k }
+    return 1
+}
+
+proc or_of {values} {
+    if {"1" in $values} { return 1 }
+    if {"x" in $values} { return x }
+    if {"k" in $values} { return k }
+    return 0
+}
+
+# Clock gates between a register clock net and the clock port, or x where
+# the net reaches the port through anything but buffers, inverters and
+# clock gates
+proc clock_gates {net root} {
+    set gates {}
+    while {$net ne $root} {
+        if {$net eq "NULL"} {
+            return x
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            return x
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates $driver
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return x
+        }
+    }
+    return $gates
+}
+
+# A cycle simulation from an unknown start, with rst_n low for the reset
+# cycles and high after, test_mode and scan_en low and every other input
+# known but of either value. Macro outputs stay unknown. Returns the
+# registers that the reset sets and that stay known until the known set
+# settles.
+proc reset_known_flops {reset_cycles release_cycles} {
+    global scan_value
+    array unset scan_value
+    set block [ord::get_db_block]
+    set root [port_net clk]
+
+    set flops {}
+    set gating [dict create]
+    set cells {}
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            if {![dict exists $gating $net]} {
+                dict set gating $net [clock_gates $net $root]
+            }
+            if {[dict get $gating $net] ne "x"} {
+                lappend flops $inst [dict get $gating $net]
+            }
+            continue
+        }
+        if {[$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set terms [cell_terms $inst [$iterm getMTerm]]
+            if {$terms eq ""} continue
+            set cell [list [$iterm getNet] $terms]
+            dict set drivers [$iterm getNet] [llength $cells]
+            lappend cells $cell
+        }
+    }
+    set gates [lsort -unique [concat {*}[dict values $gating]]]
+    set gates [lsearch -all -inline -not -exact $gates x]
+
+    # Cells in topological order
+    set fanout [dict create]
+    set waiting {}
+    set index 0
+    foreach cell $cells {
+        set count 0
+        foreach product [lindex $cell 1] {
+            foreach literal $product {
+                set net [lindex $literal 0]
+                if {[dict exists $drivers $net]} {
+                    dict lappend fanout $net $index
+                    incr count
+                }
+            }
+        }
+        lappend waiting $count
+        incr index
+    }
+    set ready {}
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+        if {[lindex $waiting $index] == 0} { lappend ready $index }
+    }
+    set order {}
+    while {[llength $ready]} {
+        set next {}
+        foreach index $ready {
+            lappend order [lindex $cells $index]
+            set net [lindex $cells $index 0]
+            if {![dict exists $fanout $net]} continue
+            foreach load [dict get $fanout $net] {
+                lset waiting $load [expr {[lindex $waiting $load] - 1}]
+                if {[lindex $waiting $load] == 0} { lappend next $load }
+            }
+        }
+        set ready $next
+    }
+    if {[llength $order] != [llength $cells]} {
+        puts "Scan: [expr {[llength $cells] - [llength $order]}] cells in loops stay unknown"
+    }
+
+    set reset   [port_net rst_n]
+    set quiet   [list [port_net scan_en] [port_net test_mode]]
+    set inputs  {}
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL" && [$term getSigType] eq "SIGNAL"} {
+            lappend inputs [$term getNet]
+        }
+    }
+    set state   [dict create]
+    set known   {}
+    set stable  0
+    set cycle   0
+    while {$cycle < $reset_cycles + $release_cycles} {
+        array unset scan_value
+        foreach net $inputs { set scan_value($net) k }
+        set scan_value($reset) [expr {$cycle >= $reset_cycles}]
+        foreach net $quiet { set scan_value($net) 0 }
+        foreach {inst path} $flops {
+            set net [[$inst findITerm QN] getNet]
+            if {$net ne "NULL" && [dict exists $state $inst]} {
+                set value [dict get $state $inst]
+                set scan_value($net) [expr {$value in {k x} ? $value : !$value}]
+            }
+        }
+        foreach cell $order {
+            set terms {}
+            foreach product [lindex $cell 1] {
+                lappend terms [and_of [lmap literal $product { value_of {*}$literal }]]
+            }
+            set scan_value([lindex $cell 0]) [or_of $terms]
+        }
+        set enabled [dict create]
+        foreach gate $gates {
+            dict set enabled $gate [or_of [list [value_of [[$gate findITerm ENA] getNet] 0] [value_of [[$gate findITerm SE] getNet] 0]]]
+        }
+        set now {}
+        foreach {inst path} $flops {
+            set clocked [and_of [lmap gate $path { dict get $enabled $gate }]]
+            set next [value_of [[$inst findITerm D] getNet] 0]
+            set old [expr {[dict exists $state $inst] ? [dict get $state $inst] : "x"}]
+            if {$clocked eq "0"} {
+                set next $old
+            } elseif {$clocked ne "1" && $next ne $old} {
+                set next [expr {$clocked eq "k" && "x" ni [list $next $old] ? "k" : "x"}]
+            }
+            dict set state $inst $next
+            if {$next ne "x"} { lappend now $inst }
+        }
+        incr cycle
+
+        # Known at the end of reset, then narrowed to those never lost
+        if {$cycle == $reset_cycles} {
+            set known $now
+        } elseif {$cycle > $reset_cycles} {
+            set kept [lmap inst $known { expr {[dict get $state $inst] ne "x" ? $inst : [continue]} }]
+            set stable [expr {[llength $kept] == [llength $known] ? $stable + 1 : 0}]
+            set known $kept
+            if {$stable >= 4} break
+        }
+    }
+    if {$stable < 4} {
+        error "scan: the known registers did not settle in $release_cycles cycles after reset"
+    }
+    puts "Scan: [llength $known] registers known after reset, settled [expr {$cycle - $reset_cycles}] cycles after release"
+    return $known
+}
+
+# --------------------------------------------------------------------------
 # Stitch
 # --------------------------------------------------------------------------
 
 # Orders the flops in a serpentine of horizontal bands, cuts the order into
 # equal chains and joins QN to SI along each. SDFH has only QN, so the shift
-# data is inverted at every stage.
+# data is inverted at every stage. Each chain ends on a register that the
+# core reset sets and that stays known after release, because scan_out is
+# tied low in the RTL and must not show unknown data in functional mode.
 proc scan_stitch {chain_count band avoid_last chain_file} {
+    global scan_reset_cycles scan_release_cycles
     set block [ord::get_db_block]
     set band_dbu [dbu $band]
     set placed {}
@@ -85,22 +330,46 @@ proc scan_stitch {chain_count band avoid_last chain_file} {
         lappend placed [list $row $key [$inst getName] $inst]
     }
     set order [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $placed]]] { lindex $item 3 }]
+    set position [dict create]
+    foreach inst $order {
+        dict set position $inst [dict size $position]
+    }
+
+    set candidates {}
+    foreach inst [reset_known_flops $scan_reset_cycles $scan_release_cycles] {
+        if {![string match $avoid_last [$inst getName]]} {
+            lappend candidates $inst
+        }
+    }
+
+    # End registers, each the candidate nearest to where its chain would
+    # end, taken out of the order before it is cut
+    set total [llength $order]
+    set ends {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set natural [expr {($chain + 1) * $total / $chain_count - 1}]
+        set best ""
+        foreach inst $candidates {
+            if {$inst in $ends} continue
+            set distance [expr {abs([dict get $position $inst] - $natural)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "scan: no register that the core reset sets is left to end chain $chain"
+        }
+        lappend ends $best
+    }
+    set order [lmap inst $order { expr {$inst in $ends ? [continue] : $inst} }]
 
     set total [llength $order]
     set channel [open $chain_file w]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set first [expr {$chain * $total / $chain_count}]
         set last  [expr {($chain + 1) * $total / $chain_count - 1}]
-        set members [lrange $order $first $last]
-
-        # a chain must not end on a synchronizer's first stage
-        set end [expr {[llength $members] - 1}]
-        while {$end > 0 && [string match $avoid_last [[lindex $members $end] getName]]} {
-            incr end -1
-        }
-        if {$end != [llength $members] - 1} {
-            set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
-        }
+        set members [concat [lrange $order $first $last] [list [lindex $ends $chain]]]
 
         set previous [port_net scan_in\[$chain\]]
         foreach inst $members {

@@ -55,10 +55,14 @@ set pin_sides {
 # Taps and scan
 # --------------------------------------------------------------------------
 
-set tap_distance     25
-set scan_chains      2
-set scan_band        5.4
-set sync_first_stage {*.meta*}
+set tap_distance         25
+set scan_chains          2
+set scan_band            5.4
+
+# Reset simulation for the chain ends
+set scan_reset_cycles    16
+set scan_release_cycles  64
+set sync_first_stage     {*.meta*}
 
 # --------------------------------------------------------------------------
 # Placement
