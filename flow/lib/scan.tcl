@@ -313,27 +313,66 @@ proc reset_known_flops {reset_cycles release_cycles} {
 # Stitch
 # --------------------------------------------------------------------------
 
-# Orders the flops in a serpentine of horizontal bands, cuts the order into
-# equal chains and joins QN to SI along each. SDFH has only QN, so the shift
-# data is inverted at every stage. Each chain ends on a register that the
+# Position along a Hilbert curve over a square grid of 2^order cells a side
+proc hilbert_index {order x y} {
+    set side [expr {1 << $order}]
+    set index 0
+    for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+        set right [expr {($x & $step) > 0}]
+        set upper [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $upper)}]
+        if {!$upper} {
+            if {$right} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# Orders the flops by clock net, each net's flops along a Hilbert curve
+# over the core, cuts the order into equal chains and joins QN to SI along
+# each. The tree builder gives every gated clock net leaves of its own and
+# clusters them by location. Every shift path that crossed to another leaf
+# took a hold buffer, so consecutive flops are kept on one clock net and
+# as close as the curve allows. SDFH has only QN, so the shift data is
+# inverted at every stage. Each chain ends on a register that the
 # core reset sets and that stays known after release, because scan_out is
 # tied low in the RTL and must not show unknown data in functional mode.
-proc scan_stitch {chain_count band avoid_last chain_file} {
+proc scan_stitch {chain_count step avoid_last chain_file} {
     global scan_reset_cycles scan_release_cycles
     set block [ord::get_db_block]
-    set band_dbu [dbu $band]
-    set placed {}
+    set step_dbu [dbu $step]
+    lassign [lmap value [core_box] { dbu $value }] core_west core_south core_east core_north
+    set cells [expr {max($core_east - $core_west, $core_north - $core_south) / double($step_dbu)}]
+    set order_bits [expr {max(1, int(ceil(log($cells) / log(2))))}]
+    set domains [dict create]
+    set curve [dict create]
     foreach inst [scan_flops] {
         lassign [$inst getLocation] x y
-        set row [expr {$y / $band_dbu}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend placed [list $row $key [$inst getName] $inst]
+        set column [expr {($x - $core_west) / $step_dbu}]
+        set row    [expr {($y - $core_south) / $step_dbu}]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        set place [hilbert_index $order_bits $column $row]
+        dict set curve $inst $place
+        dict lappend domains $clock [list $place [$inst getName] $inst]
     }
-    set order [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $placed]]] { lindex $item 3 }]
-    set position [dict create]
-    foreach inst $order {
-        dict set position $inst [dict size $position]
+
+    # Clock nets in the order of their mean place on the curve
+    set ranked {}
+    dict for {clock members} $domains {
+        set sum 0.0
+        foreach item $members { set sum [expr {$sum + [lindex $item 0]}] }
+        lappend ranked [list [expr {$sum / [llength $members]}] $clock]
     }
+    set order {}
+    foreach item [lsort -real -index 0 [lsort -index 1 $ranked]] {
+        set members [dict get $domains [lindex $item 1]]
+        lappend order {*}[lmap member [lsort -integer -index 0 [lsort -index 1 $members]] { lindex $member 2 }]
+    }
+    puts "Scan: [llength $order] flops on [dict size $domains] clock nets"
 
     set candidates {}
     foreach inst [reset_known_flops $scan_reset_cycles $scan_release_cycles] {
@@ -342,16 +381,16 @@ proc scan_stitch {chain_count band avoid_last chain_file} {
         }
     }
 
-    # End registers, each the candidate nearest to where its chain would
-    # end, taken out of the order before it is cut
+    # End registers, each the candidate nearest on the curve to where its
+    # chain would end, taken out of the order before it is cut
     set total [llength $order]
     set ends {}
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set natural [expr {($chain + 1) * $total / $chain_count - 1}]
+        set natural [dict get $curve [lindex $order [expr {($chain + 1) * $total / $chain_count - 1}]]]
         set best ""
         foreach inst $candidates {
             if {$inst in $ends} continue
-            set distance [expr {abs([dict get $position $inst] - $natural)}]
+            set distance [expr {abs([dict get $curve $inst] - $natural)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $inst
                 set best_distance $distance

@@ -57,7 +57,8 @@ set pin_sides {
 
 set tap_distance         25
 set scan_chains          2
-set scan_band            5.4
+# Grid step of the stitch order, two rows
+set scan_band            0.54
 
 # Reset simulation for the chain ends
 set scan_reset_cycles    16
