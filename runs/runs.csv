@@ -32,3 +32,15 @@ gate-1,ptf_bank,5165980,final,38.2,0.0,9.5,0,0,4654.2,50.72,idle_power.rst
 gate-1,ptf_merge,5165980,5_cts,28.2,0.0,10.0,,,4024.0,52.76,idle_power.rst
 gate-1,ptf_merge,5165980,6_1_global_route,20.0,0.0,10.0,0,,4067.2,53.18,idle_power.rst
 gate-1,ptf_merge,5165980,final,30.5,0.0,9.0,0,0,4067.2,53.18,idle_power.rst
+order-1,ptf_bank,2a6b77c,final,23.8,0.0,10.5,0,0,4529.3,45.82,flow_fixes.rst
+order-1,ptf_merge,2a6b77c,final,33.5,0.0,8.8,0,0,4058.5,50.11,flow_fixes.rst
+order-2,ptf_bank,2a6b77c,final,24.3,0.0,10.3,0,0,4546.1,45.95,flow_fixes.rst
+order-2,ptf_merge,2a6b77c,final,31.3,0.0,9.2,0,0,4095.7,50.45,flow_fixes.rst
+fix-1,ptf_bank,2a6b77c,2_floorplan,,,,,,4083.1,42.42,flow_fixes.rst
+fix-1,ptf_bank,2a6b77c,final,29.0,0.0,11.7,0,0,4533.8,45.86,flow_fixes.rst
+fix-1,ptf_merge,2a6b77c,2_floorplan,,,,,,3678.9,46.67,flow_fixes.rst
+fix-1,ptf_merge,2a6b77c,final,28.8,0.0,11.9,0,0,4022.2,49.79,flow_fixes.rst
+fix-2,ptf_bank,5165980,2_floorplan,,,,,,4150.5,42.93,flow_fixes.rst
+fix-2,ptf_bank,5165980,final,25.6,0.0,12.9,0,0,4679.6,46.97,flow_fixes.rst
+fix-2,ptf_merge,5165980,2_floorplan,,,,,,3649.0,46.40,flow_fixes.rst
+fix-2,ptf_merge,5165980,final,30.8,0.0,9.8,0,0,3980.3,49.41,flow_fixes.rst
