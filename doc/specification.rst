@@ -143,9 +143,13 @@ A disabled bank takes no hits, and its counts still age and feed its
 neighbors' sums.
 
 The ring and delay memories are SRAMs, which keep their contents through a
-core reset and power up random. After each core reset a fill counter forces
-the rows read back from the ring, and the valid bits read back from the delay
-memory, to zero until all 64 addresses have been written once. The window
+core reset and power up random. A record of one bit an address, cleared by
+the core reset, keeps which addresses have held a nonzero word since the
+reset. A row read from an address without its bit is taken as zero, so the
+rows read back from the ring, and the valid bits read back from the delay
+memory, are zero until each address has been written once. The same record
+gates the read-back registers, which then load only for a word that can be
+nonzero. The window
 therefore starts empty at count cycle 0, the first cycle after the bank leaves
 reset (the first with ``hit_ready`` high when the bank is enabled), and no hit
 accepted before a reset leaves the bank after it.
@@ -247,10 +251,12 @@ the event opened, which is cycle ``c + 79`` for batch ``c``.
 4.5 Clock gating
 ----------------
 
-The sort stages are gated by any valid input lane. The trigger state, its age
-counter, the staging buffer, the SRAM control and the link are not gated by
-lane valid, because the age must run and the staging must drain while no hits
-arrive. An always-running clock leaf is kept beside the trigger state.
+The sort and batch stages (E0 to E6 data) are gated by a valid lane in the
+batch that enters them, with their valid bits on the free clock. The trigger
+state and its age counter run on the free clock. The staging buffer, the SRAM
+control and the link are gated only by their own load conditions, never by
+lane valid, because the age must run and the staging must drain while no
+hits arrive. The free clock's leaves beside the trigger state stay ungated.
 
 5 Top
 =====
