@@ -452,6 +452,7 @@ module ptf_tb;
   bit            check_time = 1;
   int            next_event = 0;
   int            delivered = 0;
+  int            carried_drops = 0;
 
   function automatic void link_reset();
     words_left = 0;
@@ -459,6 +460,7 @@ module ptf_tb;
     link_holding = 0;
     next_event = 0;
     delivered = 0;
+    carried_drops = 0;
   endfunction
 
   function automatic void link_cycle();
@@ -565,6 +567,8 @@ module ptf_tb;
     if (check_time && header[31:0] != model.event_time(model.events[found]))
       fail("4.4", $sformatf("event of batch %0d has time %0d, expected %0d", model.events[found].open_batch,
                             header[31:0], model.event_time(model.events[found])));
+    skipped += carried_drops;
+    carried_drops = 0;
     if (header[55:48] != ((skipped > 255) ? 255 : skipped))
       fail("4.3", $sformatf("header dropped field %0d after %0d skipped events", header[55:48], skipped));
     next_event = found + 1;
@@ -856,6 +860,11 @@ module ptf_tb;
                             model.events.size() - next_event, model.events.size()));
     $display("%s: %0d hits, %0d survivors, %0d events opened, %0d delivered, %0d dropped",
              step_text, model.hits_total, model.survivors_total, model.events_opened, delivered, dropped);
+
+    // Events after the last delivered one were dropped, and the counters
+    // have just accounted for them. The next header reports them.
+    carried_drops += model.events.size() - next_event;
+    next_event = model.events.size();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1074,8 +1083,20 @@ module ptf_tb;
     burst(5, 10, ts_of(bench_cycle + 5), 64, 63);
     wait_cycles(5 + 79 + 30);
     core_reset(12);
+
+    // Again while a header waits with evt_ready low
+    ready_policy = READY_LOW;
+    burst(5, 4, ts_of(bench_cycle + 5), 64, 63);
+    wait_cycles(5 + 79 + 30);
+    core_reset(12);
     ready_policy = READY_HIGH;
     wait_cycles(600);
+
+    // A three-cycle reset in dense traffic on every bank
+    traffic_everywhere(30000);
+    wait_cycles(300);
+    core_reset(3);
+    wait_cycles(300);
     traffic_everywhere(12000);
     wait_cycles(300);
     core_reset(40);
@@ -1419,16 +1440,16 @@ module ptf_tb;
     // Random batches spread over three windows, so that restarts and opens
     // fall anywhere inside a batch
     expect_no_drop = 0;
-    for (int round = 0; round < 4; round++) begin
-      bit [15:0] trigger_values[4];
-      int        window_values[4];
-      trigger_values = '{16'h0302, 16'h0605, 16'h0208, 16'h0103};
-      window_values = '{200, 640, 100, 64};
+    for (int round = 0; round < 6; round++) begin
+      bit [15:0] trigger_values[6];
+      int        window_values[6];
+      trigger_values = '{16'h0302, 16'h0605, 16'h0208, 16'h0103, 16'h0102, 16'h0104};
+      window_values = '{200, 640, 100, 64, 64, 100};
       ring_write(7'h03, trigger_values[round]);
       ring_write(7'h04, 16'(window_values[round]));
       settle_config();
       spread = 3 * window_values[round];
-      traffic_everywhere(12000);
+      traffic_everywhere((round < 4) ? 12000 : 50000);
       wait_cycles(1200);
       drain();
     end
@@ -1580,7 +1601,7 @@ module ptf_tb;
       drain();
       hot_setting(7'h01, (round == 0) ? 16'h4001 : 16'h7002);
       for (int bank = 0; bank < 4; bank++) begin
-        lane_rate[bank] = 9000 + 3000 * bank;
+        lane_rate[bank] = (bank % 2 == 0) ? 18000 + 3000 * bank : 9000 + 1500 * bank;
         region[bank].delete();
         for (int address = 0; address < 128; address++)
           region[bank].push_back(address);
