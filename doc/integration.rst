@@ -29,7 +29,7 @@ Layout              ``ptf_top/final.gds``                           Partitions a
                                                                     instances, SRAMs as empty cells
 Database            ``ptf_top/final.odb``, ``ptf_top/final.def``    Routed to M7
 Parasitics          ``ptf_top/final.spef``                          One RC set (ASAP7)
-Constraints         ``constraints/ptf_top/{func,shift,capture}.sdc`` One file a mode
+Constraints         ``constraints/ptf_top/*.sdc``                   One file a mode
 Partition views     ``ptf_bank/views/``, ``ptf_merge/views/``       LEF, Liberty SS, TT and FF,
                                                                     netlist
 =================== =============================================== ===============================
