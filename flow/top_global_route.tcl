@@ -25,6 +25,10 @@ set_global_routing_layer_adjustment M6-M7 0.15
 # Route and repair
 # --------------------------------------------------------------------------
 
+# The router writes a congestion report only where it finds congestion,
+# so reports of an earlier run are removed first.
+file delete $build_dir/reports/6_1_congestion.rpt $build_dir/reports/6_1_congestion_repaired.rpt
+
 clear_route_markers
 global_route -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
 puts "Route: [route_overflow] gcell edges over capacity before repair"

@@ -98,23 +98,28 @@ if [cell.name for cell in library.top_cells()] != [merged.name]:
 # --------------------------------------------------------------------------
 
 # Pin shapes come on the pin datatype alone, which the decks do not read
-# as metal. The top's wires end on the partitions' pins, so the pin shapes
-# of the top and of each partition are copied to the drawn datatype.
+# as metal, and the top's wires end on the partitions' pins. The pin shapes
+# of the top and of every partition instance are drawn in the top cell on
+# the metal datatype, so that the partitions stay as their own GDS has them.
 pin_datatype = 251
+pin_layers = [index for index in library.layer_indexes()
+              if library.get_info(index).datatype == pin_datatype]
+blocks = set(block_cells.split())
+placements = [(instance.cell, instance.trans) for instance in merged.each_inst()
+              if instance.cell.name in blocks]
+if len(placements) != 5:
+    print(f"stream: {len(placements)} partition instances, expected 5")
+    sys.exit(1)
 copied = 0
-for name in [merged.name] + block_cells.split():
-    cell = library.cell(name)
-    if cell is None:
-        print(f"stream: no cell {name} for its pins")
-        sys.exit(1)
-    for index in list(library.layer_indexes()):
-        info = library.get_info(index)
-        if info.datatype != pin_datatype:
-            continue
-        drawn = library.layer(info.layer, 0)
+for index in pin_layers:
+    drawn = library.layer(library.get_info(index).layer, 0)
+    for shape in merged.shapes(index).each():
+        merged.shapes(drawn).insert(shape)
+        copied += 1
+    for cell, trans in placements:
         for shape in cell.shapes(index).each():
             if shape.is_box() or shape.is_polygon() or shape.is_path():
-                cell.shapes(drawn).insert(shape)
+                merged.shapes(drawn).insert(shape, trans)
                 copied += 1
 
 print(f"stream: {copied} pin shapes copied to the drawn datatype")
