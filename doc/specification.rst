@@ -229,7 +229,8 @@ collected. ``EVENTS_SENT`` counts the events that open with room.
 
 The staging buffer holds 64 photons in flip-flops. It takes up to eight
 photons a cycle and drains two a cycle as one word into the two
-``fakeram_256x64`` SRAMs, which hold eight event slots of 32 words each.
+``fakeram_256x64`` SRAMs. Each SRAM holds eight event slots of 32 words, so
+up to 16 events can wait for the link.
 Events alternate between the two SRAMs, so one can be written while the other
 is read. Where the writer and the link reader meet on one SRAM in one cycle,
 the writer goes first. An event that opens at least 40 cycles after the
