@@ -171,8 +171,8 @@ Address Name           Bits    Reset   Function
 0x17    MASK_SE        15:0    0       Group mask in use, SE
 ======= ============== ======= ======= ============================================
 
-N of 0 acts as 1, and N above 8 acts as 8. CLOSE of 0 acts as 1. EVENTS_SENT and EVENTS_DROPPED restart from 0 at a core
-reset. The status
+N of 0 acts as 1, and N above 8 acts as 8. CLOSE of 0 acts as 1.
+EVENTS_SENT and EVENTS_DROPPED restart from 0 at a core reset. The status
 registers 0x10 to 0x17 read the last snapshot taken from the core, so a read
 can be up to 1 us old.
 
