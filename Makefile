@@ -166,3 +166,4 @@ clean:
 include flow/ptf_top/rules.mk
 include scripts/signoff.mk
 include scripts/ci.mk
+include scripts/handoff.mk
