@@ -26,6 +26,16 @@ route-3,ptf_bank,aac38d8,final,31.5,0.0,9.7,0,0,4552.2,49.87,routing.rst
 route-3,ptf_merge,9521a01,5_cts,19.6,0.0,10.0,,,4008.1,52.61,routing.rst
 route-3,ptf_merge,9521a01,6_1_global_route,19.8,0.0,11.3,0,,4050.4,53.02,routing.rst
 route-3,ptf_merge,9521a01,final,21.2,0.0,9.1,0,0,4050.4,53.02,routing.rst
+top-3,ptf_top,f7f97aa,5_cts,39.4,0.0,10.3,,,553.1,76.21,ptf_top_route.rst
+top-3,ptf_top,f7f97aa,6_1_global_route,45.6,0.0,10.2,1,,691.2,76.38,ptf_top_route.rst
+top-4,ptf_top,f7f97aa,6_1_global_route,57.9,0.0,10.8,0,,518.9,76.17,ptf_top_route.rst
+top-4,ptf_top,f7f97aa,final,97.1,0.0,2.7,0,0,524.1,76.18,ptf_top_route.rst
+top-5,ptf_top,f7f97aa,final,67.9,0.0,11.0,0,0,,,ptf_top_route.rst
+top-6,ptf_top,f7f97aa,6_1_global_route,65.6,0.0,11.4,0,,512.0,76.16,ptf_top_route.rst
+top-7,ptf_top,f7f97aa,4_place,126.5,0.0,28.1,0,,494.7,76.14,ptf_top_route.rst
+top-7,ptf_top,f7f97aa,5_cts,38.7,0.0,10.2,,,511.2,76.16,ptf_top_route.rst
+top-7,ptf_top,f7f97aa,6_1_global_route,63.2,0.0,11.1,0,,512.0,76.16,ptf_top_route.rst
+top-7,ptf_top,f7f97aa,final,67.2,0.0,10.7,0,0,512.0,76.16,ptf_top_route.rst
 gate-1,ptf_bank,5165980,5_cts,30.2,0.0,10.0,,,4613.6,50.38,idle_power.rst
 gate-1,ptf_bank,5165980,6_1_global_route,31.3,0.0,10.9,0,,4654.2,50.72,idle_power.rst
 gate-1,ptf_bank,5165980,final,38.2,0.0,9.5,0,0,4654.2,50.72,idle_power.rst
