@@ -81,3 +81,44 @@ Two functional revisions follow the base design as scripts on its routed
 databases (specification, section 10). The spare configuration bit
 CTRL.SPARE and the merge status output ``sts_spare`` are their hooks, and the
 clock tree and power grid stay as delivered.
+
+7 Hand-off files
+================
+
+``make handoff`` writes the views of the routed top to ``build/handoff/``.
+Each timing model is written in a session with only its own corner loaded,
+from the functional SDC without its ``set_driving_cell`` lines, and the
+partitions inside it are timed by their own views. The files are listed
+below.
+
+======================================= =============================================
+File                                    Content
+======================================= =============================================
+``ptf_top.gds``                         Layout with the partitions merged
+``ptf_top.lef``                         Abstract, signal pins as placed, ``VDD`` and
+                                        ``VSS`` on the M7 straps
+``ptf_top_SS.lib``, ``_TT``, ``_FF``    Timing models, functional mode
+``ptf_top.v``                           Routed netlist without taps and fillers
+``ptf_top.spef``                        Parasitics of the top's own nets
+``sdc/func.sdc``, ``shift.sdc``,        Mode constraints, each of which sources
+``capture.sdc``                         ``ptf_top.sdc``
+``sdc/ptf_top.sdc``                     Timing common to every mode
+``sdc/sdc.tcl``                         Sign-off helper that sets port delays from
+                                        the mean clock arrival
+======================================= =============================================
+
+In the netlist the partitions are instances of ``ptf_bank`` and
+``ptf_merge``, whose netlists, abstracts and models lie in their own view
+folders. ``ptf_top.sdc`` sources the helper by its installed path
+(``/opt/signoff/sdc.tcl``), so that line must point at the copy where the
+sign-off command is not installed. The abstract blocks every layer up to M7
+over the whole die, and the integrator connects to the straps from M8.
+
+The target fails unless every file is present and not empty, the pins of the
+abstract and of each model equal the 563 port bits of ``rtl/top/ptf_top.sv``,
+the abstract carries both supply pins on M7, and every file that an SDC
+sources lies beside it. ``make handoff-as-built`` takes the routed databases
+as they stand and redoes no stage, even one whose inputs have changed since
+it ran. ``make handoff-bad-input`` runs the check on a copy without the FF
+model and the helper, and with ``evt_ready`` taken out of the abstract, and
+passes only when each fault is reported.
