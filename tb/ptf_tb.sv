@@ -76,6 +76,11 @@ module ptf_tb;
   localparam int  STALE_CYCLES   = 1300;
   localparam int  SETTLE_RING    = 30;
 
+  // Two synchronizer flops, the top stage and the partition stage lie
+  // between rst_n and a bank, so hit_ready can't rise before the fourth
+  // rising edge after the release.
+  localparam int  RESET_STAGES   = 4;
+
   real   period_ns;
   string test_name;
   int    seed;
@@ -123,6 +128,8 @@ module ptf_tb;
   core_state_t core_state = CORE_RESET;
   int          bench_cycle = 0;
   int          reset_age = 0;
+  int          release_edges = 0;
+  bit          release_timed = 0;
   bit          saw_ready_low = 0;
   bit          auto_time_load = 1;
   bit [31:0]   auto_time_value = 32'hFFFF_FF00;
@@ -397,11 +404,15 @@ module ptf_tb;
         model.cfg.copy_from(reset_config);
         link_reset();
       end
-    end else if (core_state == CORE_RESET)
+    end else if (core_state == CORE_RESET) begin
       core_state = CORE_WAIT;
+      release_edges = 0;
+    end
 
     if (core_state != CORE_ACTIVE) begin
       reset_age++;
+      if (core_state == CORE_WAIT)
+        release_edges++;
       if (ready_raw === 16'h0000)
         saw_ready_low = 1;
       if (rst_n !== 1'b1 && reset_age >= 4) begin
@@ -415,6 +426,9 @@ module ptf_tb;
           fail("5.4", "evt_valid high before the core left reset");
         if (ready_now != 0) begin
           core_state = CORE_ACTIVE;
+          if (release_timed && release_edges < RESET_STAGES)
+            fail("5.4", $sformatf("hit ready %0d rising edges after rst_n rose, at least %0d expected",
+                                  release_edges, RESET_STAGES));
           if (ready_raw !== 16'hFFFF)
             fail("3.6", $sformatf("hit ready %h in count cycle 0, all lanes expected", ready_raw));
         end
@@ -800,6 +814,7 @@ module ptf_tb;
     ready_check_on = 0;
     rst_n = 1'b0;
     repeat (step_count) @(negedge clk);
+    release_timed = 1;
     #0.1 rst_n = 1'b1;
     while (core_state != CORE_ACTIVE)
       @(cycle_done);
@@ -1515,6 +1530,21 @@ module ptf_tb;
       @(cycle_done);
   endtask
 
+  // One NW cell hit every fourth cycle gives its group a block sum of 32,
+  // so the average settles at 31 with bit 4 set. Hits go on through the
+  // status read, because THR_NORTH can lag by one snapshot.
+  task automatic noisy_quarter(int quarter);
+    for (int offset = 1; offset < 2400; offset += 4)
+      photon(offset, 0, 0, cell_at(4 * quarter + 1, 1), ts_of(bench_cycle + offset));
+    wait_cycles(900);
+    if (model.threshold[0] != 2 + (255 * 31 >> 8))
+      fail("bench", $sformatf("NW threshold %0d in quarter %0d, average not settled", model.threshold[0], quarter));
+    wait_cycles(STALE_CYCLES);
+    expect_register(7'h12, {2'b00, 6'(model.threshold[1]), 2'b00, 6'(model.threshold[0])}, "3.4");
+    while (plan.size() != 0)
+      @(cycle_done);
+  endtask
+
   task automatic hot_setting(bit [6:0] address, bit [15:0] value);
     ring_write(address, value);
     settle_config();
@@ -1657,6 +1687,13 @@ module ptf_tb;
     hot_probe();
     hot_on = 0;
     check_counters("threshold step and mask");
+
+    // Noisiest NW group in each quarter of groups
+    expect_no_drop = 0;
+    hot_setting(7'h01, 16'hFF02);
+    for (int quarter = 3; quarter >= 1; quarter--)
+      noisy_quarter(quarter);
+    drain();
   endtask
 
   // ------------------------------------------------------------------------
