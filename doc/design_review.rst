@@ -51,7 +51,7 @@ The first review gave the findings below.
      - Flag clock gates ignore threshold and mask changes, so a stale flag passes a hit
      - serious
      - Sum and flag gates also load on a threshold change and on the group's mask change
-     - ``count``
+     - ``filter``
    * - DR-06
      - A toggle handshake after a reset of one domain leaves the core and the ring on different values after an even number of writes
      - serious
@@ -66,12 +66,12 @@ The first review gave the findings below.
      - A saturating count subtracts hits that were never added, so a later hit is lost from nine sums
      - serious
      - Only counted hits are stored in the ring
-     - ``count``
+     - ``filter``
    * - DR-09
      - With the read address one ahead, row c leaves when row c + 63 enters
      - minor
      - One alignment register, so row c leaves when row c + 64 enters
-     - ``count``
+     - ``filter``
    * - DR-10
      - A registered ``evt_ready`` sends a word twice
      - minor
@@ -118,7 +118,7 @@ The second set of cases gave the findings below.
      - Nothing defines when an event with fewer than 64 photons ends
      - serious
      - An event collects for CLOSE batches after its open or until it holds 64 photons
-     - ``burst``
+     - ``trigger``, ``burst``
    * - R2-04
      - One reserved staging slot does not protect the rest of a second event's photons
      - serious
@@ -133,5 +133,34 @@ The second set of cases gave the findings below.
 2 Status
 ========
 
-The status of each covering test is kept in the testbench's run list
-(tb/README.rst) and in the run records under runs/.
+Every bench run named above passes on the RTL of commit 5165980, in the
+sign-off command's bench check at all three levels and in the four-state
+simulator (tb/README.rst). DR-04 is also covered by the gate-level runs of
+the sign-off command, which start from random and all-ones states with
+random SRAM contents and pass at both partitions. The layout findings are
+covered by the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - No.
+     - Result
+     - Run
+   * - DR-10
+     - The ``evt_ready`` path meets setup at SS in the merge's whole sign-off
+       run, and the link run passes
+     - runs/ptf_merge_signoff.txt
+   * - DR-11
+     - The sort stages meet setup at SS after placement and routing, with
+       the merge's worst setup slack 36.7 ps in its whole sign-off run
+     - runs/placement.rst, runs/ptf_merge_signoff.txt
+   * - DR-12
+     - The edge-count ports are 33 x COUNT_W a bank in the RTL and the
+       interface document, and the design check passes at every level
+     - runs/ptf_bank_signoff.txt
+   * - DR-13
+     - The partitions were sized from their first synthesis and the die
+       from the partitions, with the derivation in the run records
+     - runs/first_synthesis.rst, runs/flow_fixes.rst,
+       runs/ptf_top_floorplan.rst

@@ -397,8 +397,32 @@ east, and the time base, ``clk``, ``rst_n`` and scan west.
 8.1 Sizes from the first synthesis
 ----------------------------------
 
-The partition outlines are derived from the first synthesis in the run records
-(runs/). This section takes the measured figures when the outline is fixed.
+Each partition core is sized from its synthesized cell and macro area for
+its utilization target, less the growth that the clock tree and hold repair
+add after the floorplan (3.6 points in the bank and 3.2 in the merge, from
+the routed runs). The bank keeps the first outline's shape of 114 to 86, and
+the merge is as tall as two banks and the middle channel. The die then
+follows from the partitions, the channels and the edge strips. The table
+gives the outline of the build that the README reports (runs/final_build.rst,
+runs/flow_fixes.rst and runs/ptf_top_floorplan.rst hold the derivations).
+
+============ ============= ====================== =====================
+Level        Cells placed  Die (um)               Utilization, routed
+============ ============= ====================== =====================
+ptf_bank     29,095        133.488 x 101.520      46.97%
+ptf_merge    23,186        53.568 x 215.040       49.41%
+ptf_top      3,758 own     376.272 x 235.170      (1.600 to 1)
+============ ============= ====================== =====================
+
+The bank holds 6,392 flip-flops against the planned 4,800, so its core is
+about 30% larger than the first outline, and the die grew with it from the
+planned 326 x 204 um.
+
+8.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 5165980. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 9 Clock, power and test
 =======================

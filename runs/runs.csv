@@ -54,3 +54,8 @@ fix-2,ptf_bank,5165980,2_floorplan,,,,,,4150.5,42.93,flow_fixes.rst
 fix-2,ptf_bank,5165980,final,25.6,0.0,12.9,0,0,4679.6,46.97,flow_fixes.rst
 fix-2,ptf_merge,5165980,2_floorplan,,,,,,3649.0,46.40,flow_fixes.rst
 fix-2,ptf_merge,5165980,final,30.8,0.0,9.8,0,0,3980.3,49.41,flow_fixes.rst
+final-1,ptf_bank,5165980,final,25.6,0.0,12.9,0,0,4679.6,46.97,final_build.rst
+final-1,ptf_merge,5165980,final,30.8,0.0,9.8,0,0,3980.3,49.41,final_build.rst
+final-1,ptf_top,5165980,final,62.1,0.0,11.6,0,0,510.0,76.13,final_build.rst
+final-1,ptf_bank,5165980,signoff,36.5,0.0,12.9,0,0,4679.6,46.97,final_build.rst
+final-1,ptf_merge,5165980,signoff,36.7,0.0,9.7,0,0,3980.3,49.41,final_build.rst
