@@ -30,7 +30,7 @@ $(ci_levels:%=ci-function-%): ci-function-%:
 ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ptf_merge-global
-	$(MAKE) --no-print-directory VIEW_STAGE=4_1_global ptf_top-synth
+	$(MAKE) --no-print-directory VIEW_STAGE=4_1_global views ptf_top-synth
 
 ci-early: $(ci_levels:%=ci-early-%)
 
