@@ -46,8 +46,8 @@ The table gives each level's verdict and main figures from its report.
 =========================== ================ ================ ================
 Figure                      ptf_bank         ptf_merge        ptf_top
 =========================== ================ ================ ================
-Verdict                     FAIL (mutants)   FAIL (mutants)   see section 4
-Checks passed               26               26               see section 4
+Verdict                     FAIL (mutants)   FAIL (mutants)   FAIL, section 4
+Checks passed               26               26               22 (3 failed)   
 Setup slack, all modes      36.5 ps          36.7 ps          243.3 ps (own)
 Hold slack, all modes       12.9 ps          9.7 ps           0.8 ps (shift FF)
 Clock skew                  23.8 ps          24.3 ps
@@ -84,10 +84,15 @@ The top's whole run failed on three checks of its own:
    FAIL  ir         drop/VDD: 2.2211 % (at most 2), 15.5 mV at u_bank_nw (76.728, 173.616)
    FAIL  lvs        gds/cells: 2 cells differ between the GDS and the database: ptf_merge ..., ptf_bank ...
 
+Its DRC check and its mutant draw had not ended when this record was
+written, after 55 minutes. The other 22 checks passed.
+
 The LVS failure comes from the GDS merge script of bd107cc, which drew the
 partitions' pin shapes into the partition cells. Commit d57f59c draws them in
 the top cell instead. The routed top of this run was streamed again with that
-script, and ``--only lvs,drc`` was run on the new GDS (section 6).
+script, and ``--only lvs,drc`` was run on the new GDS. LVS passed every item
+of its own there (its one failing item was a stale open-item row of the
+scratch copy). Its DRC had not ended when this record was written.
 
 The ring reset leaves ``ptf_reset_sync`` through its test bypass mux and
 reaches the ring registers with no register between, while the core reset
@@ -133,6 +138,8 @@ is the fix.
 6 Not run
 =========
 
-The partitions' mutant draws were not repeated with the bench of b725e21,
+The top's DRC and mutant draw in the whole run, and the DRC of the
+re-streamed top GDS, had not ended when this record was written. The
+partitions' mutant draws were not repeated with the bench of b725e21,
 which raised the top's draw from 25 to 27 of 30. The hand-off views were not
 rebuilt from this build. The two functional revisions were not started.
