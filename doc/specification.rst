@@ -266,8 +266,8 @@ hits arrive. The free clock's leaves beside the trigger state stay ungated.
 -----------------
 
 The ring registers live in the ``ring_clk`` domain. Frames, registers and
-defaults are given in the interface document. During a ring reset
-``ring_out_valid`` is low and ``ring_in_*`` is ignored.
+defaults are given in the interface document. While the ring logic is in
+reset (section 5.4) ``ring_out_valid`` is low and ``ring_in_*`` is ignored.
 
 5.2 Configuration and status crossing
 -------------------------------------
@@ -310,8 +310,14 @@ Each reset input is synchronized in its own domain by two flip-flops with
 asynchronous assertion. In test mode the synchronizers are bypassed by the
 reset pin. The core reset reaches each partition through one register stage in
 the top, and each partition retimes it once more before its own buffer tree.
-Core logic uses synchronous reset, because the ASAP7 scan flip-flops have no
-asynchronous reset.
+The ring reset passes two ``ring_clk`` register stages behind its
+synchronizer in the same way, so that no ring register takes its reset from
+the synchronizer's test bypass: the ring logic enters reset at the second
+rising ``ring_clk`` edge after ``ring_rst_n`` falls and leaves it at the
+fourth after it rises. A ring reset pulse of any width therefore resets the
+ring logic for at least two ``ring_clk`` cycles, and ``ring_clk`` must run
+while ``ring_rst_n`` is low. Core logic uses synchronous reset, because the
+ASAP7 scan flip-flops have no asynchronous reset.
 
 A core reset alone empties the pipelines and the SRAM windows (section 3.6),
 drops the event being built and the queued events, and holds ``hit_*_ready``

@@ -620,7 +620,11 @@ module ptf_tb;
   // Register image as the ring should hold it
   bit [15:0]     ring_image[5];
   bit            ring_accepting = 0;
-  int            ring_grace = 2;
+  // ring_clk edges from the ring reset pin to the ring logic: two
+  // synchronizer stages and two register stages (specification 5.1)
+  localparam int RING_RESET_EDGES = 4;
+  int            ring_reset_edges = RING_RESET_EDGES;
+  int            ring_grace = RING_RESET_EDGES;
   bit            back_to_back = 0;
 
   ring_request_t ring_current = '0;
@@ -820,14 +824,17 @@ module ptf_tb;
       @(cycle_done);
   endtask
 
-  // The ring logic leaves reset two ring_clk edges after the pin, so the
-  // first frame that counts is driven on the second falling edge.
+  // The ring logic leaves reset four ring_clk edges after the pin rises
+  // (two synchronizer stages and two register stages) and enters it two
+  // edges after the pin falls, so output checks pause for four cycles and
+  // the first frame that counts is driven on the fourth falling edge after
+  // release.
   task automatic ring_reset_step();
     @(ring_cycle_done);
     ready_check_on = 0;
     ring_rst_n = 1'b0;
     ring_accepting = 0;
-    ring_grace = 2;
+    ring_grace = ring_reset_edges;
     ring_image[0] = CTRL_RESET;
     ring_image[1] = THRESHOLD_RESET;
     ring_image[2] = MASK_RESET;
@@ -835,7 +842,7 @@ module ptf_tb;
     ring_image[4] = WINDOW_RESET;
     wait_ring_cycles(step_count);
     ring_rst_n = 1'b1;
-    @(ring_cycle_done);
+    repeat (ring_reset_edges - 1) @(ring_cycle_done);
     ring_accepting = 1;
     ring_post(1'b0, 7'h00, 16'h0000, 3);
   endtask
@@ -1808,7 +1815,7 @@ module ptf_tb;
     // Both resets together at the start
     repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    @(ring_cycle_done);
+    repeat (ring_reset_edges - 1) @(ring_cycle_done);
     ring_accepting = 1;
     rst_n = 1'b1;
     while (core_state != CORE_ACTIVE)

@@ -52,6 +52,8 @@ module ptf_top
   logic partition_rst_n;
   logic core_rst_n;
   logic ring_rst_n_sync;
+  logic ring_rst_n_stage;
+  logic ring_logic_rst_n;
 
   ptf_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -72,6 +74,15 @@ module ptf_top
   always_ff @(posedge clk) begin
     partition_rst_n <= core_rst_n_sync;
     core_rst_n      <= partition_rst_n;
+  end
+
+  // The ring logic takes the same two register stages behind its
+  // synchronizer, so that its reset comes from a ring_clk register and not
+  // from the synchronizer's test bypass. It enters and leaves reset two
+  // ring_clk edges after the synchronizer does.
+  always_ff @(posedge ring_clk) begin
+    ring_rst_n_stage <= ring_rst_n_sync;
+    ring_logic_rst_n <= ring_rst_n_stage;
   end
 
   // ------------------------------------------------------------------------
@@ -137,7 +148,7 @@ module ptf_top
     .WINDOW_RESET     (WINDOW_RESET)
   ) u_ring (
     .clk            (ring_clk),
-    .rst_n          (ring_rst_n_sync),
+    .rst_n          (ring_logic_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -181,7 +192,7 @@ module ptf_top
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_crossing (
     .ring_clk     (ring_clk),
-    .ring_rst_n   (ring_rst_n_sync),
+    .ring_rst_n   (ring_logic_rst_n),
     .ring_config  ({ring_enable,
                     ring_spare,
                     ring_thr_offset,
@@ -233,7 +244,7 @@ module ptf_top
                    sts_mask_sw,
                    sts_mask_se}),
     .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_rst_n_sync),
+    .ring_rst_n  (ring_logic_rst_n),
     .ring_status ({ring_sent,
                    ring_dropped,
                    ring_thr_nw,
