@@ -23,6 +23,30 @@ if {[info exists ::env(TOP_PNR_HOOK)]} {
 # --------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
+
+# --------------------------------------------------------------------------
+# Reset pins in the test modes
+# --------------------------------------------------------------------------
+
+# In shift and capture the synchronizers are bypassed and the tester drives
+# rst_n and ring_rst_n against their clocks, so the synchronizer flops'
+# removal checks and the bypass paths into the reset register stages have
+# hold there. The flow times func mode, where these paths are asynchronous
+# and have no hold check, so its hold repair leaves them (run final-1 missed
+# by 4.2 ps at FF on u_ring_reset_sync). Three buffers behind each pin add
+# the delay; the func bound of 888.9 ps and the test budget of 3 ns leave
+# ample room for it.
+set block [ord::get_db_block]
+foreach port {rst_n ring_rst_n} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "cts: no port $port"
+    }
+    for {set count 0} {$count < 3} {incr count} {
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $reset_hold_buffer \
+            -buffer_name ${port}_test_hold -net_name ${port}_test_hold
+    }
+}
 detailed_placement
 
 # --------------------------------------------------------------------------

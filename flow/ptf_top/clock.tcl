@@ -137,3 +137,11 @@ proc report_partition_clocks {name} {
     close $channel
     puts [string trimright [read [set channel [open $build_dir/reports/$name.clocks]]]][close $channel]
 }
+
+# --------------------------------------------------------------------------
+# Reset pins
+# --------------------------------------------------------------------------
+
+# Delay buffer behind rst_n and ring_rst_n for their hold in the test modes
+# (top_cts.tcl), the slowest flavour, about 10 ps a buffer at FF
+set reset_hold_buffer      BUFx2_ASAP7_75t_R

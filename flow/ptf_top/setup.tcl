@@ -102,7 +102,12 @@ set pdn_m5_pitch     5.400
 set pdn_m5_offset    2.700
 set pdn_m6_pitch     5.400
 set pdn_m6_offset    2.700
-set pdn_m7_width     0.544
+# The sign-off drop analysis feeds each partition's current in near its
+# centre, so the drop there follows the distance to the nearest M7 strap.
+# At 0.544 um every 10.8 um the banks drew 2.22% (run final-1); 0.288 um
+# every 5.4 um gave 1.14% at the grid stage for the same M7 track use
+# (runs/ptf_top_ir.rst).
+set pdn_m7_width     0.288
 set pdn_m7_spacing   0.096
-set pdn_m7_pitch    10.800
-set pdn_m7_offset    5.400
+set pdn_m7_pitch     5.400
+set pdn_m7_offset    2.700
