@@ -1001,6 +1001,12 @@ module ptf_tb;
     burst_jitter = jitter;
   endfunction
 
+  // One batch of up to eight photons, two a bank, each on its own cell
+  function automatic void batch(int offset, bit [15:0] times[$]);
+    foreach (times[index])
+      photon(offset, index % 4, index / 4, cell_at(8 + index / 4, offset % 16), times[index]);
+  endfunction
+
   // Events of length batches of four photons, spacing cycles apart
   function automatic void event_series(int count, int spacing, int length);
     series_from = bench_cycle + 10;
@@ -1458,6 +1464,58 @@ module ptf_tb;
     trigger_case("", 1);
     if (model.events[$].photons[0][15:0] != 16'hFFF0 || model.events[$].photons[7][15:0] != 16'h0010)
       fail("bench", "model order across the timestamp wrap");
+
+    // Restart chains in full batches. Each batch of eight is built so that
+    // the outcome depends on one lane of the chain: a restart that opens
+    // beside one that doesn't, a chain of restarts up to lane 6, restarts
+    // from a held state at lanes 3, 5 and 6, and a batch whose first photon
+    // lies beyond the window while the rest wrap to before the first.
+    ring_write(7'h03, 16'h1005);
+    ring_write(7'h04, 16'd100);
+    settle_config();
+    trigger_case("N=5, chain broken at lane 4, opening from lane 3 only", 1);
+    start = ts_of(bench_cycle + 20);
+    batch(20, '{start, start + 16'd10, start + 16'd20, start + 16'd60,
+                start + 16'd120, start + 16'd130, start + 16'd140, start + 16'd150});
+    separate(300);
+
+    trigger_case("N=5, held restart at lane 3 opens", 1, 1, 5);
+    start = ts_of(bench_cycle + 20);
+    photon(20, 0, 0, cell_at(1, 1), start);
+    batch(21, '{start + 16'd10, start + 16'd20, start + 16'd30, start + 16'd150,
+                start + 16'd160, start + 16'd170, start + 16'd180, start + 16'd190});
+    separate(300);
+
+    ring_write(7'h03, 16'h1002);
+    settle_config();
+    trigger_case("N=2, restarts on every lane up to 6", 1, 1, 2);
+    start = ts_of(bench_cycle + 20);
+    batch(20, '{start, start + 16'd200, start + 16'd400, start + 16'd600,
+                start + 16'd800, start + 16'd1000, start + 16'd1200, start + 16'd1250});
+    separate(300);
+
+    ring_write(7'h03, 16'h1008);
+    settle_config();
+    trigger_case("N=8, held restart at lane 5", 1, 1, 8);
+    start = ts_of(bench_cycle + 20);
+    photon(20, 0, 0, cell_at(1, 1), start);
+    batch(21, '{start + 16'd10, start + 16'd20, start + 16'd30, start + 16'd40,
+                start + 16'd50, start + 16'd150, start + 16'd160, start + 16'd170});
+    batch(22, '{start + 16'd180, start + 16'd190, start + 16'd200, start + 16'd210, start + 16'd220});
+    separate(300);
+
+    // The second batch starts one window after the restart at lane 6, and
+    // its other photons lie more than 2^15 after that first, so they count
+    // as earlier and stay inside while lane 0 is beyond.
+    trigger_case("N=8, held restart at lane 6, then lane 0 beyond", 1);
+    start = ts_of(bench_cycle + 20);
+    photon(20, 0, 0, cell_at(1, 1), start);
+    batch(21, '{start + 16'd10, start + 16'd20, start + 16'd30, start + 16'd40,
+                start + 16'd50, start + 16'd60, start + 16'd150, start + 16'd160});
+    batch(22, '{start + 16'd250, start + 16'd32928, start + 16'd32929, start + 16'd32930,
+                start + 16'd32931, start + 16'd32932, start + 16'd32933, start + 16'd32934});
+    separate(300);
+    trigger_case("", 1);
 
     // Random batches spread over three windows, so that restarts and opens
     // fall anywhere inside a batch
