@@ -35,7 +35,8 @@ buffer_ports -inputs -outputs
 # and have no hold check, so its hold repair leaves them (run final-1 missed
 # by 4.2 ps at FF on u_ring_reset_sync). Three buffers behind each pin add
 # the delay; the func bound of 888.9 ps and the test budget of 3 ns leave
-# ample room for it.
+# ample room for it. Later repair would take them out as needless, so they
+# are kept from it.
 set block [ord::get_db_block]
 foreach port {rst_n ring_rst_n} {
     set bterm [$block findBTerm $port]
@@ -43,8 +44,9 @@ foreach port {rst_n ring_rst_n} {
         error "cts: no port $port"
     }
     for {set count 0} {$count < 3} {incr count} {
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell $reset_hold_buffer \
-            -buffer_name ${port}_test_hold -net_name ${port}_test_hold
+        set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $reset_hold_buffer \
+            -buffer_name ${port}_test_hold -net_name ${port}_test_hold]
+        $buffer setDoNotTouch 1
     }
 }
 detailed_placement
