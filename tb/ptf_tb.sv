@@ -1145,6 +1145,30 @@ module ptf_tb;
     addresses = '{7'h00, 7'h01};
     values = '{16'h0007, 16'h0002};
     core_reset_after_writes(addresses, values, 4'h7, 2, 3, "short core reset");
+
+    // A core reset late in a block, after NW group 13 was busy in it and
+    // then quiet. The block sum must restart from zero, so at gain 255 the
+    // threshold stays at its offset and a later pair passes.
+    traffic_off();
+    drain();
+    ring_write(7'h01, 16'hFF02);
+    settle_config();
+    while (model.cycle % 128 != 1)
+      @(cycle_done);
+    for (int offset = 1; offset <= 90; offset++)
+      for (int lane = 0; lane < 4; lane++)
+        photon(offset, 0, lane, cell_at(12 + lane, 4 + offset % 4), ts_of(bench_cycle + offset) + 16'(lane));
+    while (model.cycle % 128 != 110)
+      @(cycle_done);
+    core_reset(12);
+    expect_no_drop = 1;
+    photon(350, 0, 0, cell_at(2, 2), ts_of(bench_cycle + 350));
+    photon(351, 0, 1, cell_at(2, 2), ts_of(bench_cycle + 351));
+    settle_config();
+    drain();
+    if (model.events_opened != 1)
+      fail("bench", $sformatf("model opened %0d events for the pair after the reset, 1 expected", model.events_opened));
+    check_counters("core reset after a busy group");
   endtask
 
   // ------------------------------------------------------------------------
@@ -1759,6 +1783,44 @@ module ptf_tb;
     for (int quarter = 3; quarter >= 1; quarter--)
       noisy_quarter(quarter);
     drain();
+
+    // Groups 11 and 14 of the NW bank are held above threshold by hits in
+    // three cycles of every 64, so their sums reload only then. The mask of
+    // group 11 rises between two reloads and must still stop the probe
+    // decided before the next one. Group 14's mask must clear once its
+    // window is empty, so that a later probe passes.
+    hot_setting(7'h01, 16'h0001);
+    hot_setting(7'h02, 16'd93);
+    hot_setting(7'h03, 16'h1001);
+    hot_setting(7'h04, 16'd640);
+    trigger_case("mask rise between sum loads, then release", 1, 2, 6, 1);
+    for (int period = 0; period < 4; period++)
+      for (int step = 0; step < 3; step++) begin
+        int at;
+        at = 20 + 64 * period + step;
+        photon(at, 0, 0, cell_at(9, 13), ts_of(bench_cycle + at));
+        photon(at, 0, 1, cell_at(10, 14), ts_of(bench_cycle + at) + 1);
+        photon(at, 0, 2, cell_at(13, 9), ts_of(bench_cycle + at) + 2);
+        photon(at, 0, 3, cell_at(14, 10), ts_of(bench_cycle + at) + 3);
+      end
+    photon(20 + 68, 0, 0, cell_at(8, 15), ts_of(bench_cycle + 20 + 68));
+    photon(20 + 320, 0, 0, cell_at(12, 11), ts_of(bench_cycle + 20 + 320));
+    separate(500);
+
+    // The SE bank's corner cell enters, then leaves, the NW corner cell's
+    // sum in the very cycle that decides the NW hit.
+    hot_setting(7'h01, 16'h0002);
+    hot_setting(7'h02, 16'h0000);
+    trigger_case("diagonal corner count arriving at the decision", 1, 1, 1);
+    photon(20, 0, 0, cell_at(15, 15), ts_of(bench_cycle + 20));
+    photon(20 + 56, 3, 0, cell_at(15, 15), ts_of(bench_cycle + 20 + 56));
+    separate(300);
+    trigger_case("diagonal corner count leaving at the decision", 1, 1, 1);
+    photon(12, 3, 0, cell_at(15, 15), ts_of(bench_cycle + 12));
+    photon(20, 0, 0, cell_at(15, 15), ts_of(bench_cycle + 20));
+    separate(300);
+    trigger_case("", 1);
+    check_counters("late masks and the diagonal corner");
   endtask
 
   // ------------------------------------------------------------------------
