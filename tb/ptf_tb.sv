@@ -1579,17 +1579,21 @@ module ptf_tb;
     wait_cycles(12 * 60 + 300);
     check_counters("evt_ready toggling");
 
-    // evt_ready low across event starts, then the queue drains
+    // evt_ready low across event starts, then the queue drains. The 52
+    // events overfill the 16 slots by more than 32, so the DROPPED field of
+    // the next stored header passes 31.
     ready_policy = READY_LOW;
-    event_series(16, 40, 3);
-    wait_cycles(16 * 40 + 100);
+    event_series(52, 40, 3);
+    wait_cycles(52 * 40 + 100);
     burst(10, 20, ts_of(bench_cycle + 10), 64, 63);
     wait_cycles(200);
     wait_cycles(STALE_CYCLES);
     ring_read(7'h11, dropped_early);
     $display("EVENTS_DROPPED reads %0d with evt_ready low", dropped_early);
     if (dropped_early == 0)
-      fail("4.3", "no event dropped while the link was stalled across 20 event starts");
+      fail("4.3", "no event dropped while the link was stalled across the series");
+    else if (dropped_early < 32)
+      fail("bench", $sformatf("only %0d events dropped while the link was stalled, 32 or more planned", dropped_early));
     ready_policy = READY_HIGH;
     check_counters("evt_ready held low");
 
