@@ -126,15 +126,16 @@ $(ptf_top_dir)/final.odb $(ptf_top_dir)/final.def $(ptf_top_dir)/final.v $(ptf_t
 # --------------------------------------------------------------------------
 
 # The partitions are merged from their own GDS, and their abstracts place
-# them. Paths are absolute, because the reader takes LEF paths from the
-# DEF's folder.
-block_gds      := $(foreach level,$(partitions),$(abspath $(BUILD)/$(level)/final.gds))
-top_block_lefs := $(foreach level,$(partitions),$(abspath $(BUILD)/$(level)/views/$(level).lef))
+# them. The reader takes LEF paths from the DEF's folder, so the tool gets
+# absolute paths. The prerequisites keep make's own names, or make would not
+# rebuild a partition's GDS that is older than its layout.
+block_gds      := $(foreach level,$(partitions),$(BUILD)/$(level)/final.gds)
+top_block_lefs := $(foreach level,$(partitions),$(BUILD)/$(level)/views/$(level).lef)
 
 $(ptf_top_dir)/final.gds: $(ptf_top_dir)/final.def flow/top_stream.py $(block_gds) $(top_block_lefs)
 	klayout -zz -r flow/top_stream.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
-	    -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lef_files="$(stream_lefs) $(top_block_lefs)" \
-	    -rd cell_gds="$(stream_cells)" -rd block_gds="$(block_gds)" -rd block_cells="$(partitions)" \
+	    -rd tech=$(platform_dir)/KLayout/asap7.lyt -rd lef_files="$(stream_lefs) $(abspath $(top_block_lefs))" \
+	    -rd cell_gds="$(stream_cells)" -rd block_gds="$(abspath $(block_gds))" -rd block_cells="$(partitions)" \
 	    -rd allow_empty='fake.*' > $(ptf_top_dir)/stream.log 2>&1 \
 	    || { tail -20 $(ptf_top_dir)/stream.log; exit 1; }
 	@cat $(ptf_top_dir)/stream.log
