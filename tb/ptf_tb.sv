@@ -1491,9 +1491,10 @@ module ptf_tb;
 
     // Restart chains in full batches. Each batch of eight is built so that
     // the outcome depends on one lane of the chain: a restart that opens
-    // beside one that doesn't, a chain of restarts up to lane 6, restarts
-    // from a held state at lanes 3, 5 and 6, and a batch whose first photon
-    // lies beyond the window while the rest wrap to before the first.
+    // beside one that doesn't, chains of restarts up to lanes 6 and 5,
+    // restarts from a held state at lanes 3, 5 and 6, and a batch whose
+    // first photon lies beyond the window while the rest wrap to before the
+    // first.
     ring_write(7'h03, 16'h1005);
     ring_write(7'h04, 16'd100);
     settle_config();
@@ -1516,6 +1517,12 @@ module ptf_tb;
     start = ts_of(bench_cycle + 20);
     batch(20, '{start, start + 16'd200, start + 16'd400, start + 16'd600,
                 start + 16'd800, start + 16'd1000, start + 16'd1200, start + 16'd1250});
+    separate(300);
+
+    trigger_case("N=2, restarts on every lane up to 5", 1, 1, 3);
+    start = ts_of(bench_cycle + 20);
+    batch(20, '{start, start + 16'd200, start + 16'd400, start + 16'd600,
+                start + 16'd800, start + 16'd1000, start + 16'd1050, start + 16'd1060});
     separate(300);
 
     ring_write(7'h03, 16'h1008);
