@@ -8,6 +8,7 @@ checks_dir     := $(BUILD)/checks
 results_dir    := $(checks_dir)/results
 CHECK_THREADS  ?= 3
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 
 # Partition views for the top come from the routed partitions here
 SIGNOFF_VIEW_STAGE ?= final
@@ -134,7 +135,7 @@ signoff-build:
 
 # The verdict is the command's last line.
 $(signoff_configs:%=signoff-%): signoff-%:
-	$(call own_check,signoff_$*,signoff run -j $(SIGNOFF_JOBS) signoff/$*.toml > $(results_dir)/signoff_$*.run 2>&1; \
+	$(call own_check,signoff_$*,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$*.toml > $(results_dir)/signoff_$*.run 2>&1; \
 	    status=$$?; tail -1 $(results_dir)/signoff_$*.run | grep -q '^SIGNOFF PASS' \
 	    && echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run)  PASS" \
 	    || { echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run) (exit $$status)  FAIL"; false; })
