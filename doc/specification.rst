@@ -428,7 +428,17 @@ planned 326 x 204 um.
 --------------
 
 The RTL is frozen at commit 5165980. A later RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. The table lists the changes made since.
+
+========== =============================================================================
+Commit     Change and reason
+========== =============================================================================
+61f14f3    Two ``ring_clk`` register stages behind the ring reset synchronizer
+           (section 5.4). The top's whole sign-off run of final-1 failed its crossing
+           check: "ring_rst_n to u_config_crossing.pending: stage 1 of 2 must feed one
+           flip-flop of its own clock and nothing else", with 186 ring registers reset
+           straight from the synchronizer's test bypass.
+========== =============================================================================
 
 9 Clock, power and test
 =======================
