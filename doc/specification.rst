@@ -241,7 +241,10 @@ since then, always has room.
 --------------
 
 A change of ``W``, ``N`` or ``CLOSE`` applies from the cycle in which the core
-captures it, so the batches around a change may follow either value.
+captures it, so the batches around a change may follow either value. A first
+photon that is held across a change of ``N`` keeps the count still needed
+that was set with it, from the old ``N``, for as long as it is held.
+Firsts set after the change use the new ``N``.
 
 Events leave in the order in which they opened, each as a header and its photon
 words (interface document, section 5). ``evt_ready`` drives the link register
