@@ -453,10 +453,10 @@ confirms them. Edge-count paths between banks are registered at both ends, so
 hold is repaired in the receiving partition.
 
 The partitions route to M6 and carry their supply pins on M6 straps. The top
-routes to M7, and its M7 straps join the partitions' M6 straps. SRAM supply
-pins are on M4, crossed by M5 straps. The static IR-drop limit of 3% is shared
-as 1% in each partition and 2% in the top, because the drops of the levels
-add. The SRAMs are taken at 1.5 mW (64x64) and 2.5 mW (256x64).
+routes to M7, and its M7 straps (0.288 um every 5.4 um for each net) join the
+partitions' M6 straps. SRAM supply pins are on M4, crossed by M5 straps. The
+static IR-drop limit of 3% is shared as 1% in each partition and 2% in the
+top, because the drops of the levels add. The SRAMs are taken at 1.5 mW (64x64) and 2.5 mW (256x64).
 
 Idle standard-cell power with dark counts only (100 kcps a microcell, about
 0.09 hits a cycle over the sensor) must stay under 15% of the power at full
