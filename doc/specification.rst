@@ -466,7 +466,9 @@ cells must stay under 32% of the cells.
 Each partition has two scan chains and the top two, one for each clock, so the
 top has 12 ``scan_in`` and 12 ``scan_out`` ports. Scan ports are declared in
 every level's RTL, with outputs tied low until the flow stitches the chains.
-No chain ends on a synchronizer's first stage.
+No chain ends on a synchronizer's first stage, and each of the top's chains
+ends on a register with a synchronous reset, so that ``scan_out`` is known
+after reset in functional mode.
 
 10 Late changes
 ===============

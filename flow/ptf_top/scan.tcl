@@ -107,10 +107,17 @@ proc top_scan_stitch {chains band avoid_last chain_file} {
         }]
         dict unset members $clock
 
-        # a chain must not end on a synchronizer's first stage
+        # The chain ends on the flop nearest its end that has a synchronous
+        # reset and is no synchronizer's first stage. Its QN drives scan_out
+        # in func mode too, and a data register there left the port unknown
+        # after reset until the first hit (xcheck of run final-2).
         set end [expr {[llength $order] - 1}]
-        while {$end > 0 && [string match $avoid_last [[lindex $order $end] getName]]} {
+        while {$end > 0 && ([string match $avoid_last [[lindex $order $end] getName]] ||
+                            ![string match {*$_SDFF*} [[lindex $order $end] getName]])} {
             incr end -1
+        }
+        if {![string match {*$_SDFF*} [[lindex $order $end] getName]]} {
+            error "scan: no flop with a synchronous reset on $clock for the end of chain $index"
         }
         if {$end != [llength $order] - 1} {
             set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
