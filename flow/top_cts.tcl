@@ -79,7 +79,9 @@ report_partition_clocks 5_cts_tree
 report_stage 5_cts_tree
 report_corners 5_cts_tree
 
+unset_case_analysis [get_ports $test_pins]
 repair_design
+set_case_analysis 0 [get_ports $test_pins]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -40,7 +40,9 @@ report_corners 6_1_global_route_first
 clear_route_markers
 global_route -start_incremental
 balance_partition_clocks -global_routing
+unset_case_analysis [get_ports $test_pins]
 repair_design
+set_case_analysis 0 [get_ports $test_pins]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

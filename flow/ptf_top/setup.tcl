@@ -111,3 +111,14 @@ set pdn_m7_width     0.288
 set pdn_m7_spacing   0.096
 set pdn_m7_pitch     5.400
 set pdn_m7_offset    2.700
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Design repair skips nets that case analysis holds constant, which in the
+# flow's func constraints are the test pins' nets, although sign-off limits
+# their slew in every mode. The test_mode net, which runs to all five
+# partitions, read 328 ps at SS against 320 ps, so the case analysis is
+# lifted from these pins while design repair runs.
+set test_pins {test_mode scan_en}
