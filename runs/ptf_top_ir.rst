@@ -52,5 +52,6 @@ the partition's M6 supply pin between the feed point and the strap above.
 
 Commit 45ba705 sets the top's M7 straps to 0.288 um every 5.4 um, which
 halves the drop at the banks and leaves about as many M7 tracks over the
-partitions as before. The drop of the rebuilt top is in the run table once
-its whole sign-off run has read it.
+partitions as before. The whole run of the rebuilt top in final-2
+(final_build_2.rst) read 1.146% on VDD and 1.147% on VSS, at ``u_bank_nw``
+and ``u_bank_ne``.

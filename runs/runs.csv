@@ -59,3 +59,10 @@ final-1,ptf_merge,5165980,final,30.8,0.0,9.8,0,0,3980.3,49.41,final_build.rst
 final-1,ptf_top,5165980,final,62.1,0.0,11.6,0,0,510.0,76.13,final_build.rst
 final-1,ptf_bank,5165980,signoff,36.5,0.0,12.9,0,0,4679.6,46.97,final_build.rst
 final-1,ptf_merge,5165980,signoff,36.7,0.0,9.7,0,0,3980.3,49.41,final_build.rst
+ir-1,ptf_top,5165980,3_pdn,,,,,,,,ptf_top_ir.rst
+final-2,ptf_bank,61f14f3,final,25.6,0.0,12.9,0,0,4679.6,46.97,final_build_2.rst
+final-2,ptf_merge,61f14f3,final,30.8,0.0,9.8,0,0,3980.3,49.41,final_build_2.rst
+final-2,ptf_top,61f14f3,final,76.1,0.0,12.4,0,0,518.2,76.14,final_build_2.rst
+final-2,ptf_bank,61f14f3,signoff,36.5,0.0,12.9,0,0,4679.6,46.97,final_build_2.rst
+final-2,ptf_merge,61f14f3,signoff,36.7,0.0,9.7,0,0,3980.3,49.41,final_build_2.rst
+final-2,ptf_top,61f14f3,signoff,71.9,0.0,13.5,0,0,518.2,76.14,final_build_2.rst
