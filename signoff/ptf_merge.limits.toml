@@ -1,3 +1,7 @@
+# ==========================================================================
+# ptf_merge.limits.toml  Merge partition limits of the specification
+# ==========================================================================
+
 kind = "block"
 kit = "asap7"
 cells = 40000
@@ -33,3 +37,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the specification's utilization, 1.6 to 1 die and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 11600

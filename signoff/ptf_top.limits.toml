@@ -1,3 +1,7 @@
+# ==========================================================================
+# ptf_top.limits.toml  Top level limits of the specification
+# ==========================================================================
+
 kind = "block"
 kit = "asap7"
 cells = 22000
@@ -77,3 +81,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_hits_per_cycle"
 min = 16.0
+
+# Outline at the specification's utilization, 1.6 to 1 die and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 86500
