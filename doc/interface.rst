@@ -128,10 +128,10 @@ time_count         in    32     Time base count
 cfg_trig_n         in    4      Photons that open an event
 cfg_window         in    15     Trigger window, in timestamp units
 cfg_close          in    8      Batches an open event collects after its open
-cfg_spare          in    1      Spare configuration bit
+cfg_spare          in    1      CTRL.SPARE, hold-off enable from eco1
 sts_sent           out   16     Events stored, wrapping count
 sts_dropped        out   16     Events dropped, wrapping count
-sts_spare          out   1      Spare status bit, tied low
+sts_spare          out   1      Batch in hold-off from eco1, tied low before
 evt_valid          out   1      Event link word valid
 evt_ready          in    1      Event link word accepted
 evt_data           out   64     Event link word
@@ -152,7 +152,7 @@ addresses return 0.
 Address Name           Bits    Reset   Function
 ======= ============== ======= ======= ============================================
 0x00    CTRL           3:0     0xF     Bank enable, bit 0 NW, 1 NE, 2 SW, 3 SE
-0x00    CTRL           8       0       SPARE, wired to ``u_merge.cfg_spare``
+0x00    CTRL           8       0       SPARE, hold-off after an open from eco1
 0x01    THRESHOLD      5:0     2       OFFSET
 0x01    THRESHOLD      15:8    32      GAIN
 0x02    MASK           7:0     72      LIMIT in cycles, 0 turns masking off
@@ -169,12 +169,22 @@ Address Name           Bits    Reset   Function
 0x15    MASK_NE        15:0    0       Group mask in use, NE
 0x16    MASK_SW        15:0    0       Group mask in use, SW
 0x17    MASK_SE        15:0    0       Group mask in use, SE
+0x18    TRIG_STATUS    0       0       HOLDOFF, hold-off running, from eco1
 ======= ============== ======= ======= ============================================
 
 N of 0 acts as 1, and N above 8 acts as 8. CLOSE of 0 acts as 1.
 EVENTS_SENT and EVENTS_DROPPED restart from 0 at a core reset. The status
-registers 0x10 to 0x17 read the last snapshot taken from the core, so a read
+registers 0x10 to 0x18 read the last snapshot taken from the core, so a read
 can be up to 1 us old.
+
+CTRL.SPARE drives ``u_merge.cfg_spare``. In the base revision it has no
+effect, and 0x18 is an unused address. From eco1 on, SPARE set keeps events
+from opening within 32 batches of the previous open (specification, section
+10.1), and the trigger reads SPARE in count cycle ``c + 78`` for batch ``c``.
+TRIG_STATUS is then a status register. HOLDOFF is ``u_merge.sts_spare`` as
+the last snapshot found it, and bits 15:1 read 0. ``u_merge.sts_spare`` is
+high in count cycle ``c + 79`` exactly when batch ``c`` is in a hold-off, and
+low while the merge is in reset.
 
 4 Ring frames
 =============

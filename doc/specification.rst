@@ -473,23 +473,192 @@ after reset in functional mode.
 10 Late changes
 ===============
 
-Two functional changes follow netlist freeze, each as a script on the routed
-database with the clock tree and power grid frozen, at most 200 moved cells a
-level, and new flip-flops on existing clock leaves and scan chains.
+Two functional changes follow netlist freeze, and both revisions ship. Each
+is a script on the routed database of its levels, with the clock tree and
+power grid frozen, at most 200 moved cells a level, and new flip-flops on
+existing clock leaves and scan chains. The table lists the revisions.
 
-========== ================ =============================================================
-Revision   Levels           Change
-========== ================ =============================================================
-eco1       merge and top    No event opens within 32 cycles of a trigger when CTRL.SPARE
-                            is set. About 70 gates and six flip-flops beside E6, and
-                            ``sts_spare`` mapped into a status bit
-eco2       bank             Masked groups leave the threshold maximum. About 140 gates
-========== ================ =============================================================
+========== ========== ======================== ===============================================
+Revision   Built on   Levels                   Change
+========== ========== ======================== ===============================================
+eco1       base       ``ptf_merge``,           Hold-off after an open while CTRL.SPARE is set
+                      ``ptf_top``              (section 10.1), read back in TRIG_STATUS
+eco2       eco1       ``ptf_bank`` (all four   Masked groups leave the threshold maximum
+                      instances), ``ptf_top``  (section 10.2)
+========== ========== ======================== ===============================================
 
-The base design provides for them. CTRL.SPARE is wired to ``u_merge.cfg_spare``
-and ``u_merge.sts_spare`` is tied low. An always-running clock leaf stands
-beside E6. The floorplan keeps 3% of spare area and spare gates near E6 and
-near the bank's threshold logic.
+The base design provides for both. CTRL.SPARE is wired to
+``u_merge.cfg_spare``, and ``u_merge.sts_spare`` is tied low. An
+always-running clock leaf stands beside E6, and the floorplan keeps 3% of
+spare area and spare gates near E6 and near the bank's threshold logic.
+Sections 3 to 5 describe the base revision. Where a rule below differs, it
+applies to every revision that contains the change.
+
+10.1 ECO 1, hold-off after an open
+----------------------------------
+
+While CTRL.SPARE is set, no event opens within 32 batches of the previous
+open. Batches are decided one a cycle, so this is also 32 cycles.
+
+The trigger reads SPARE once a batch. ``SPARE(c)`` is the value of
+``u_merge.cfg_spare`` in count cycle ``c + 78``, the cycle before the
+decision of batch ``c``. Batch ``c`` is in a hold-off when an event opened in
+a batch ``t`` with ``c - 32 <= t < c``, and ``SPARE(b)`` is set in every batch
+``b`` from ``t + 1`` to ``c``. An event counts as opened whether it is stored
+or dropped whole (section 4.3).
+
+A batch in a hold-off is processed as in section 4.2 with one change.
+
+1. The start-of-batch steps run as usual, so an open event still closes when
+   ``c > o + CLOSE``.
+2. While the state is ``OPEN``, each photon joins the event as usual, up to
+   64 photons.
+3. A photon that finds the state ``IDLE`` is discarded. It sets no first time
+   and is not counted in EVENTS_DROPPED or in a header's ``DROPPED`` field.
+
+The state is never ``HELD`` in a hold-off, because a hold-off starts right
+after an open and no first time can be set during it. No event can therefore
+open in a hold-off. With SPARE set throughout, an event that opens in batch
+``t`` is followed by the next open in batch ``t + 33`` at the earliest, and an
+open in batch ``t + 32`` is not allowed.
+
+The table follows one event with ``N = 2``, the default ``CLOSE`` of 16 and
+SPARE set throughout. The event opens in batch 100.
+
+============== ======================= =========================================
+Batches        State at batch start    Photons
+============== ======================= =========================================
+101 to 116     ``OPEN``                Join the event, up to 64 photons
+117 to 132     ``IDLE``                Discarded, since the event closed at 117
+133 on         ``IDLE``                Handled as in section 4.2
+============== ======================= =========================================
+
+An event that reaches 64 photons closes as in section 4.2, and the batches
+left in its hold-off are discarded. With ``CLOSE`` of 32 or more, the hold-off
+ends while the event is still open, and the event runs its full ``CLOSE``
+batches as usual.
+
+SPARE reaches the merge when the core captures a configuration transfer
+(section 5.2). A batch that reads SPARE clear is in no hold-off and ends the
+one that was running, so an event can open in that batch and in the batches
+after it. A hold-off starts only in the batch after an open, so SPARE that is
+set later, or set again after it read clear, holds off nothing until the next
+open. The SPARE of the open's own batch does not count. With SPARE clear there
+and set from the next batch on, the 32 batches after the open are held off. A
+core reset ends a hold-off, and the core then runs with SPARE clear until its
+refresh arrives.
+
+``u_merge.sts_spare`` is high in count cycle ``c + 79``, the decision cycle of
+batch ``c``, exactly when batch ``c`` is in a hold-off. It is low while the
+merge is in reset. The top carries it through the status crossing to
+TRIG_STATUS.HOLDOFF (interface document, section 3), which reads the last
+snapshot. A hold-off lasts at most 32 cycles while a snapshot can be 1 us old,
+so a single read says little. The share of reads that find it set gives the
+share of time spent in hold-offs.
+
+The rule needs a 5-bit down counter and a hold-off flag register in the
+merge. The flag for batch ``c + 1`` is registered in the decision cycle of
+batch ``c`` from ``SPARE(c + 1)``, that batch's open and the counter, so the
+E6 loop gains one input, on the restart from ``IDLE``.
+
+10.2 ECO 2, masked groups out of the maximum
+--------------------------------------------
+
+One hot group raises the threshold of its whole bank in the base revision,
+even when it is masked. From eco2 on, the maximum of section 3.4 leaves out
+the groups masked at the end of the block.
+
+``THR = min(63, OFFSET + ((GAIN * M(k)) >> 8))``
+
+``M(k)`` is the maximum of ``AVG(k, g)`` over the groups ``g`` that are not
+masked in count cycle ``128k + 127``, the last count cycle of block ``k``.
+When all 16 groups are masked in that cycle, ``M(k)`` is the maximum over all
+16 groups, as in the base revision. The averages of masked groups keep
+running, so a group whose mask clears returns to the maximum with its full
+average at the next block end. A mask that rises or falls inside a block
+changes the threshold only through the mask of that block's last count
+cycle. The timing of section 3.4 is kept, and the threshold from block ``k``
+applies from count cycle ``128(k + 1) + 8``.
+
+10.2.1 One hot group
+~~~~~~~~~~~~~~~~~~~~
+
+The case below has the default ``OFFSET`` of 2, ``GAIN`` of 32 and
+``LIMIT`` of 72, so ``THR = 2 + (M >> 3)``. NW group 5 (rows 4 to 7,
+columns 4 to 7) is hot from count cycle 0. Each of its cells is hit once in
+every 8 cycles, two hits a cycle, so each hot cell holds a count of 3 from its
+third hit on and the group's block sum is 256. All other cells see dark counts
+of 100 kcps, which is 8.9e-5 hits a cycle a cell, or 0.18 hits a block in a
+group. A dark group's average is therefore 0, and 1 at most in a rare block.
+
+With every hot cell at 3, a hot cell inside the group sums 27, a hot cell on
+the group's edge 18, and a cell of a neighboring group beside that edge 9.
+The diagonal neighbors' corner cells sum 3. The hot group and its eight
+neighbors (groups 0, 1, 2, 4, 6, 8, 9 and 10) are therefore above the
+starting threshold of 2 within the first 16 cycles, and all nine are masked
+by count cycle 90.
+
+The table compares the two revisions. ``AVG`` is the hot group's average at
+the end of the block, and the thresholds are those in use during it.
+
+======= ====== ============ ============================ ============ ============================
+Block   AVG    Base THR     Base masks                   eco2 THR     eco2 masks
+======= ====== ============ ============================ ============ ============================
+0       128    2            Group 5 and its neighbors    2            Group 5 and its neighbors
+1       192    18           Group 5                      2            Group 5 and its neighbors
+2       224    26           Group 5                      2            Group 5 and its neighbors
+3       240    30           None                         2            Group 5 and its neighbors
+4 on    248    32, then 33  None                         2            Group 5 and its neighbors
+======= ====== ============ ============================ ============ ============================
+
+Each threshold applies from count cycle ``128k + 8`` of its block. In the
+base revision the threshold of 18 clears the neighbors' masks, but their sums
+of about 9 lie far below it. From block 3 on the threshold lies above the
+largest possible sum of 27, so the hot group leaves its mask too, and no cell
+of the bank can pass. In eco2 the
+nine groups are masked at the end of block 0, ``M`` is taken over the seven
+dark groups (3, 7, 11, 12, 13, 14 and 15), and the threshold stays at 2. These
+seven groups pass dark pairs as in an idle bank. A dark group stays above a
+sum of 2 only while two counts overlap in one neighborhood, which is less
+than 64 cycles for a pair, so they are practically never masked, and the
+fall stops there.
+
+When the hot group goes quiet in count cycle ``s``, its counts leave the
+window by ``s + 64``, and the nine masks clear in the next count cycle. At the
+next block end the hot group's average returns to the maximum and halves
+once a block, for example 127, 63, 31, 15 and 7 after a quiet block boundary.
+The threshold then steps through 17, 9, 5, 3 and 2, as the base revision's
+does after the same group goes quiet.
+
+A hot group that starts late in a block, less than about 75 cycles before
+its end, is not yet masked at that block end. It raises the threshold for one block
+(to 5 if it starts 28 cycles before the end), is masked during that block
+while its sums of 27 stay above it, and leaves the maximum at the next block
+end.
+
+10.2.2 Cascade and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaving masked groups out can only lower the threshold. A lower threshold
+can keep more groups above it for the 73 cycles that mask them, which lowers
+the next maximum again, so the fall can cascade over several blocks. It stops
+when every unmasked group falls below the threshold in some cycle of every 73,
+as in the case above.
+
+A cascade that masks every group would leave ``M`` over no group and the
+threshold at ``OFFSET``, where a bank under steady activity could keep every
+group masked and pass nothing. The fallback to all 16 groups prevents this.
+When every group is masked at a block end, the next threshold is the base
+revision's, and every group whose sums fall below it in one count cycle
+leaves its mask. A state with every group masked therefore holds the lowered
+threshold for one block at most, and the threshold is then the base
+revision's. Under mixed activity the bank can alternate
+between the two maxima from block to block, and it passes hits in the blocks
+with the lower threshold until their groups are masked again.
+
+The rule needs the mask of the block's last count cycle at the maximum, a
+mask term in each average compare and a 16-input test for all masked, about
+140 gates in each bank and no new register.
 
 11 Test plan
 ============
