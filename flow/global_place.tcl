@@ -15,6 +15,13 @@ global_placement -density $place_density
 scan_stitch $scan_chains $scan_band $sync_first_stage $build_dir/scan_chains.txt
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Spare cells for a metal-only change
+source $flow_dir/lib/spares.tcl
+foreach {site patterns} $spare_sites {
+    place_spares $site $patterns clk
+}
+
 estimate_parasitics -placement
 report_stage 4_1_global
 

@@ -33,32 +33,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Outline
 # --------------------------------------------------------------------------
 
-# Taps: two end taps a row and one every twice the tap distance
+# Taps: two end taps a row and one every twice the tap distance, counted
+# on the shape that flow/lib/outline.tcl gives
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
-set row_height 0.27
-set floorplan_utilization [expr {$core_utilization - $utilization_growth}]
-set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
-for {set round 0} {$round < 3} {incr round} {
-    if {$core_shape eq "aspect"} {
-        set height [expr {sqrt($core_area / $core_aspect)}]
-        set width  [expr {$core_area / $height}]
-    } else {
-        set height $core_height
-        set width  [expr {$core_area / $height}]
-    }
-    set rows [expr {$height / $row_height}]
-    set taps [expr {$rows * (2 + $width / (2.0 * $tap_distance))}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $floorplan_utilization}]
-}
-# Height to eight rows (2.16 um, also a whole number of M4 tracks), then
-# the width to the site and M5 track steps (0.432 um)
-if {$core_shape eq "aspect"} {
-    set height [expr {round($height / 2.16) * 2.16}]
-}
-set width [expr {ceil($core_area / $height / 0.432) * 0.432}]
+set rows [expr {$core_height / $row_height}]
+set taps [expr {$rows * (2 + $core_width / (2.0 * $tap_distance))}]
 set used [expr {$cell_area + $macro_area + $taps * $tap_area}]
+set floorplan_utilization [expr {$core_utilization - $utilization_growth}]
 
 puts [format "Cells %.1f um2, macros %.1f um2, taps about %.0f" $cell_area $macro_area $taps]
+puts [format "Core area %.0f um2 needed at %.1f%%" [expr {$used / $floorplan_utilization}] [expr {100 * $floorplan_utilization}]]
 puts [format "Core %.3f x %.3f um, utilization %.2f%% at the floorplan, %.0f%% expected when routed" \
-    $width $height [expr {100 * $used / ($width * $height)}] [expr {100 * $core_utilization}]]
+    $core_width $core_height [expr {100 * $used / ($core_width * $core_height)}] [expr {100 * $core_utilization}]]

@@ -253,8 +253,14 @@ if {[file exists $build_dir/scan_chains.txt]} {
     close $channel
     set flops 0
     set loose 0
+    set spares 0
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        # Spare flops wait, inputs tied, for a change after the release.
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         incr flops
         if {![dict exists $chain_of [$inst getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
             incr loose
@@ -277,7 +283,7 @@ if {[file exists $build_dir/scan_chains.txt]} {
         }
     }
     if {!$loose && [dict size $last] == $scan_chains} {
-        pass "$flops scan flops in $scan_chains chains"
+        pass "$flops scan flops in $scan_chains chains, $spares spare flops outside them"
     }
 } elseif {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
     fail "no scan chain list after $stage"

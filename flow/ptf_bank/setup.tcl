@@ -6,19 +6,14 @@
 # Outline
 # --------------------------------------------------------------------------
 
-# The target holds for the routed database. The clock tree, port buffers
-# and hold repair add 3.6 points after the floorplan, so the core is sized
-# for the target less that allowance.
+# The core area is sized for the routed target less the 3.6 points that
+# the clock tree, port buffers and hold repair add. Its shape follows from
+# the die (flow/lib/outline.tcl).
 set core_utilization    0.46
 set utilization_growth  0.036
-set core_width        131.760
-set core_height        99.360
-set margin_x            0.864
-set margin_y            1.080
-
-# Core shape: the first outline's 114 by 86 um
-set core_shape       aspect
-set core_aspect      [expr {114.0 / 86.0}]
+source [file join [file dirname [info script]] .. lib outline.tcl]
+set core_width  [dict get $outline bank_core_width]
+set core_height [dict get $outline bank_core_height]
 
 # --------------------------------------------------------------------------
 # SRAM row
@@ -70,6 +65,11 @@ set sync_first_stage     {*.meta*}
 # --------------------------------------------------------------------------
 
 set place_density    0.60
+
+# Spare cells, by site and the registers that they stand beside
+set spare_sites {
+    threshold  {u_threshold.*}
+}
 
 # --------------------------------------------------------------------------
 # Power grid

@@ -6,22 +6,14 @@
 # Outline
 # --------------------------------------------------------------------------
 
-# The target holds for the routed database. The clock tree, port buffers
-# and hold repair add 3.2 points after the floorplan, so the core is sized
-# for the target less that allowance.
+# The core area is sized for the routed target less the 3.2 points that
+# the clock tree, port buffers and hold repair add. It is as tall as two
+# bank dies and the channel between them (flow/lib/outline.tcl).
 set core_utilization    0.50
 set utilization_growth  0.032
-set margin_x            0.864
-set margin_y            1.080
-
-# The core is as tall as two bank dies and the 12 um channel between them,
-# less its own margins, so its width follows from the utilization.
-set bank [interp create]
-$bank eval [list source [file join [file dirname [info script]] .. ptf_bank setup.tcl]]
-set core_shape  height
-set core_height [expr {2 * ([$bank eval {set core_height}] + 2 * [$bank eval {set margin_y}]) + 12.0 - 2 * $margin_y}]
-interp delete $bank
-set core_width   51.840
+source [file join [file dirname [info script]] .. lib outline.tcl]
+set core_width  [dict get $outline merge_core_width]
+set core_height [dict get $outline merge_core_height]
 
 # --------------------------------------------------------------------------
 # SRAM column
@@ -70,6 +62,11 @@ set sync_first_stage     {*.meta*}
 # --------------------------------------------------------------------------
 
 set place_density    0.60
+
+# Spare cells, by site and the registers that they stand beside
+set spare_sites {
+    trigger    {u_trigger.state* u_trigger.held_count* u_trigger.first_time* u_trigger.timer*}
+}
 
 # --------------------------------------------------------------------------
 # Power grid

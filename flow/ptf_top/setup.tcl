@@ -26,11 +26,8 @@ foreach partition $partitions {
 # Outline
 # --------------------------------------------------------------------------
 
-set die_aspect       1.6
-set edge_strip      10.0
-set channel_limit   12.0
-set margin_x         0.864
-set margin_y         1.080
+# Die aspect, edge strips, channels and margins
+source [file join [file dirname [info script]] .. lib outline.tcl]
 
 set bank_instances {
     u_bank_nw  R0
