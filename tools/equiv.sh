@@ -4,6 +4,8 @@
 # ==========================================================================
 #
 # equiv.sh LEVEL NETLIST WORK THREADS RTL...
+# EQUIV_LIBS (partition views), EQUIV_CLOCKS and EQUIV_RESETS come from the
+# environment for the top.
 
 set -eu
 level=$1
@@ -20,6 +22,7 @@ source flow/lib/platform.tcl
 puts [join [concat [liberty_files SS \$place_flavours] [macro_liberty_files]]]
 TCL
 )
+libs="$libs ${EQUIV_LIBS:-}"
 
 # Reference without the scan outputs, which the RTL ties low
 lib_flags=""
@@ -43,6 +46,18 @@ PY
 cp -r "$(dirname "$netlist")/synth_stages" "$work/stages"
 
 lib_list=$(echo $libs | sed "s/ /', '/g")
+clocks=${EQUIV_CLOCKS:-clk}
+clock_list=$(echo $clocks | sed "s/ /', '/g")
+reset_list=""
+for reset in ${EQUIV_RESETS:-rst_n}; do
+    reset_list="${reset_list:+$reset_list, }$reset: 0"
+done
+
+# Crossings between the top's two clocks are left to the sign-off check.
+control_rule=""
+if [ "$clocks" != "${clocks% *}" ]; then
+    control_rule="control_rule: off"
+fi
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
@@ -53,9 +68,10 @@ liberty_files: ['$lib_list']
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: ['$clock_list']
+$control_rule
 constants: {scan_en: 0}
-reset: {rst_n: 0}
+reset: {$reset_list}
 reset_cycles: 3
 unset_registers: chosen_after_reset
 hints: ['stages']

@@ -38,6 +38,11 @@ run_check = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS) -log $(2) 
 # $(call run_equiv,LEVEL,NETLIST,WORK,RTL)
 run_equiv = tools/equiv.sh $(1) $(2) $(3) $(THREADS) $(4)
 
+# $(call run_equiv_top,NETLIST,WORK,RTL,VIEWS): the partitions enter as cells
+# of their slow views, and both clocks and both resets are named.
+run_equiv_top = EQUIV_LIBS="$(filter %.lib,$(4))" EQUIV_CLOCKS="clk ring_clk" EQUIV_RESETS="rst_n ring_rst_n" \
+                tools/equiv.sh ptf_top $(1) $(2) $(THREADS) $(3)
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
