@@ -167,3 +167,4 @@ include flow/ptf_top/rules.mk
 include scripts/signoff.mk
 include scripts/ci.mk
 include scripts/handoff.mk
+include scripts/eco.mk
