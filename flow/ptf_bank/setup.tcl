@@ -14,6 +14,8 @@ set utilization_growth  0.036
 source [file join [file dirname [info script]] .. lib outline.tcl]
 set core_width  [dict get $outline bank_core_width]
 set core_height [dict get $outline bank_core_height]
+set margin_x    $bank_margin_x
+set margin_y    $bank_margin_y
 
 # --------------------------------------------------------------------------
 # SRAM row
