@@ -130,6 +130,34 @@ The second set of cases gave the findings below.
      - Level handshakes, with the core's refresh request held until a transfer is captured
      - ``core_reset``
 
+The closure of the base design raised the findings below against the
+floorplan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C-01
+     - The bank kept the first outline's 114 to 86, so the 1.6 to 1 die left a 21.7 um east strip, about 2,750 um2 with only port buffers, and the die of 88,488 um2 exceeded the outline of the specification's targets
+     - minor
+     - The bank's shape is derived from the die ratio, the channels, the strips and the merge's area (specification 8.1), which gives a 10.16 um east strip and a die of 85,267 um2
+     - runs/outline_2.rst, targets check of ``ptf_top``
+   * - C-02
+     - The specification claimed spare gates near E6 and the threshold logic, but no flow script placed any
+     - minor
+     - Twenty spare cells with their own ties in each partition, placed by query beside ``u_threshold`` and the trigger state (specification 8.3)
+     - runs/outline_2.rst (counts in the placed netlists)
+   * - C-03
+     - The top was planned at 11,000 cells but synthesizes to about 2,200
+     - minor
+     - Planned size corrected, with what the estimate assumed that the design does not need (specification 8.4)
+     - Synthesis reports of run final-3
+
 2 Status
 ========
 

@@ -403,29 +403,47 @@ their pins facing west. Die pins are placed over the partition pins that they
 serve: hit lanes north (NW, NE) and south (SW, SE), the event link and ring
 east, and the time base, ``clk``, ``rst_n`` and scan west.
 
-8.1 Sizes from the first synthesis
-----------------------------------
+8.1 Outline
+-----------
 
-Each partition core is sized from its synthesized cell and macro area for
-its utilization target, less the growth that the clock tree and hold repair
-add after the floorplan (3.6 points in the bank and 3.2 in the merge, from
-the routed runs). The bank keeps the first outline's shape of 114 to 86, and
-the merge is as tall as two banks and the middle channel. The die then
-follows from the partitions, the channels and the edge strips. The table
-gives the outline of the build that the README reports (runs/final_build.rst,
-runs/flow_fixes.rst and runs/ptf_top_floorplan.rst hold the derivations).
+Each partition core is sized from its synthesized cell, scan, macro and tap
+area for its utilization target, less the growth that the clock tree, port
+buffers and hold repair add after the floorplan (3.6 points in the bank and
+3.2 in the merge, from the routed runs). This gives core areas of
+``A_B = 13,092 um2`` for the bank and ``A_M = 11,036 um2`` for the merge.
+The die then has to close around them at 1.6 to 1, with a 10 um strip on
+every edge and channels of at most 12 um (11.952 um, one track step less,
+since the top shifts each partition onto its own tracks).
 
-============ ============= ====================== =====================
-Level        Cells placed  Die (um)               Utilization, routed
-============ ============= ====================== =====================
-ptf_bank     29,095        133.488 x 101.520      46.97%
-ptf_merge    23,186        53.568 x 215.040       49.41%
-ptf_top      3,758 own     376.272 x 235.170      (1.600 to 1)
-============ ============= ====================== =====================
+With ``h`` the bank die height, the column of two banks and the middle
+channel is ``2h + 11.952`` um tall, and the merge core takes that height
+less its margins. The die height is the column plus both strips, rounded up
+to whole rows, and the die width is 1.6 times the die height. The merge width
+is ``A_M`` over its core height, and the two banks share the width left after
+the west strip, two channels, the merge and the east strip:
 
-The bank holds 6,392 flip-flops against the planned 4,800, so its core is
-about 30% larger than the first outline, and the die grew with it from the
-planned 326 x 204 um.
+``w_bank = (W_die - 2 x 10 - 2 x 11.952 - w_merge) / 2``
+
+``h`` steps by eight rows (2.16 um, a whole number of M4 tracks, so that the
+mirrored banks keep their pins on tracks), and the bank takes the lowest
+step whose core reaches ``A_B``. The bank core stands two rows and one
+track step inside its die (margins of 0.54 and 0.432 um), the merge and top
+cores four rows and two steps. flow/lib/outline.tcl computes the outline,
+and the three levels read it. The table gives the result.
+
+============ ====================== ====================== =========== ============
+Level        Die (um)               Core (um)              Die (um2)   Goal (um2)
+============ ====================== ====================== =========== ============
+ptf_bank     135.216 x 99.360       134.352 x 98.280       13,435      13,650
+ptf_merge    54.864 x 210.672       53.136 x 208.512       11,558      11,600
+ptf_top      369.360 x 230.850      367.632 x 228.690      85,267      86,500
+============ ====================== ====================== =========== ============
+
+The strips are 10.0 um west, 10.16 um east and 10.09 um north and south.
+The step above (a bank die 101.52 um tall) would give a die of 88,488 um2,
+over the top's goal. The run record runs/outline_2.rst compares the outline
+with the earlier one, whose bank kept the first outline's 114 to 86 and left
+21.7 um to the east strip.
 
 8.2 RTL freeze
 --------------
@@ -442,6 +460,50 @@ Commit     Change and reason
            flip-flop of its own clock and nothing else", with 186 ring registers reset
            straight from the synchronizer's test bypass.
 ========== =============================================================================
+
+8.3 Spare cells
+---------------
+
+Each partition keeps one set of spare cells for a metal-only change after
+the release. The set is placed after global placement around the centre of
+the registers that the late changes touch (section 10): ``u_threshold`` in
+the bank, and the trigger state (``u_trigger.state``, ``held_count``,
+``first_time`` and ``timer``) in the merge. The table lists one set.
+
+==================== ======= ============================================
+Cell                 Count   Use
+==================== ======= ============================================
+NAND2x1              4       Gate, inverter with one input tied high
+NOR2x1               4       Gate
+INVx2                4       Inverter
+BUFx2                2       Buffer, delay
+AO22x1, AOI22x1      2 + 2   Two-input multiplexer with an inverter
+SDFHx1               2       Scan flip-flop on ``clk``
+==================== ======= ============================================
+
+Every spare input is tied low by a TIELOx1 of its own, so a change that takes
+one spare cuts no other spare's input. Gates and their ties are protected
+from repair. The spare flip-flops stay unprotected, because the clock tree
+builder refuses a protected sink, and they are in no scan chain. The
+instances are named ``spare_threshold_*`` and ``spare_trigger_*``.
+
+8.4 Planned size
+----------------
+
+The first estimate gave 21,000 cells to a bank, 20,000 to the merge and
+11,000 to the top, 115,000 placed in all. The design synthesizes to 4 x
+23,800 + 19,900 + 2,200, about 117,500 cells, and places about 145,000 with
+scan, taps, the clock trees and repair. The partitions are close to the
+estimate. The top's own logic is the register ring, the configuration and
+status crossings, the time base, the reset synchronizers and one register
+stage on the 200 survivor bits, which synthesize to about 2,200 cells.
+
+The top's estimate assumed logic in the top on the paths between the
+partitions. In this design the 264 edge-count bits are registered out of one
+bank and into its neighbor (stages B4 and B5) and cross the top as wires, and
+the event link's buffering is the merge's staging buffer and event store.
+The planned size of the top is therefore 2,200 synthesized cells and about
+4,000 placed. Nothing was added to the top to reach the estimate.
 
 9 Clock, power and test
 =======================
