@@ -1,0 +1,126 @@
+--- a/rtl/bank/ptf_bank.sv
++++ b/rtl/bank/ptf_bank.sv
+@@ -73,6 +73,7 @@
+   logic [THR_W-1:0]              threshold;
+   logic                          threshold_changed;
+   logic [CELLS-1:0]              pass;
++  logic [GROUPS-1:0]             mask_now;
+ 
+   ptf_bank_intake u_intake (
+     .clk        (clk),
+@@ -121,6 +122,8 @@
+     .scan_en           (scan_en),
+     .entry_row         (entry_row),
+     .entry_any         (entry_any),
++    .mask_now          (mask_now),
++    .mask_in_use       (sts_mask),
+     .cfg_thr_offset    (cfg_thr_offset),
+     .cfg_thr_gain      (cfg_thr_gain),
+     .threshold         (threshold),
+@@ -140,6 +143,7 @@
+     .threshold_changed (threshold_changed),
+     .mask_limit        (mask_limit_q),
+     .pass              (pass),
++    .mask_now          (mask_now),
+     .mask_in_use       (sts_mask)
+   );
+ 
+--- a/rtl/bank/ptf_bank_neighborhood.sv
++++ b/rtl/bank/ptf_bank_neighborhood.sv
+@@ -18,6 +18,7 @@
+   input  logic                          threshold_changed,
+   input  logic [7:0]                    mask_limit,
+   output logic [CELLS-1:0]              pass,
++  output logic [GROUPS-1:0]             mask_now,
+   output logic [GROUPS-1:0]             mask_in_use
+ );
+ 
+@@ -116,7 +117,6 @@
+   logic [GROUPS-1:0] row_sum_clk;
+   logic [GROUPS-1:0] sum_clk;
+   logic [GROUPS-1:0] flag_clk;
+-  logic [GROUPS-1:0] mask_now;
+   logic [CELLS-1:0]  above;
+   logic [CELLS-1:0]  sum_nonzero;
+ 
+--- a/rtl/bank/ptf_bank_threshold.sv
++++ b/rtl/bank/ptf_bank_threshold.sv
+@@ -6,15 +6,17 @@
+   import ptf_pkg::*;
+   import ptf_bank_pkg::*;
+ (
+-  input  logic             clk,
+-  input  logic             rst_n,
+-  input  logic             scan_en,
+-  input  logic [CELLS-1:0] entry_row,
+-  input  logic             entry_any,
+-  input  logic [THR_W-1:0] cfg_thr_offset,
+-  input  logic [7:0]       cfg_thr_gain,
+-  output logic [THR_W-1:0] threshold,
+-  output logic             threshold_changed
++  input  logic              clk,
++  input  logic              rst_n,
++  input  logic              scan_en,
++  input  logic [CELLS-1:0]  entry_row,
++  input  logic              entry_any,
++  input  logic [GROUPS-1:0] mask_now,
++  input  logic [GROUPS-1:0] mask_in_use,
++  input  logic [THR_W-1:0]  cfg_thr_offset,
++  input  logic [7:0]        cfg_thr_gain,
++  output logic [THR_W-1:0]  threshold,
++  output logic              threshold_changed
+ );
+ 
+   // A row holds at most LANES set bits, so a group's activity fits in
+@@ -155,6 +157,27 @@
+   end
+ 
+   // --------------------------------------------------------------------------
++  // Groups in the maximum
++  // --------------------------------------------------------------------------
++
++  // Masked groups enter as zero, unless every group is masked. The test is
++  // registered from the masks that mask_in_use loads, so the two agree in
++  // every cycle and the compares gain one gate behind registers.
++  logic                 all_masked_q;
++  logic [GROUPS-1:0]    left_out;
++  logic [AVERAGE_W-1:0] candidate [GROUPS];
++
++  always_ff @(posedge clk) begin
++    all_masked_q <= &mask_now;
++  end
++
++  assign left_out = mask_in_use & ~{GROUPS{all_masked_q}};
++
++  for (genvar group = 0; group < GROUPS; group++) begin : g_candidate
++    assign candidate[group] = average[group] & {AVERAGE_W{~left_out[group]}};
++  end
++
++  // --------------------------------------------------------------------------
+   // Highest average, two levels a stage
+   // --------------------------------------------------------------------------
+ 
+@@ -167,8 +190,10 @@
+   logic [AVERAGE_W-1:0] maximum_next;
+   logic [AVERAGE_W-1:0] applied_maximum;
+ 
+-  // The averages move only in phase 0, so two loads behind it suffice
+-  assign maximum_enable = (phase == BLOCK_W'(1)) | (phase == BLOCK_W'(2)) | !rst_n;
++  // The quarters must load in phase 4, when mask_in_use holds the masks of
++  // the block's last count cycle. The quarters of the second load see later
++  // masks, but the maximum reads them no more.
++  assign maximum_enable = (phase == BLOCK_W'(4)) | (phase == BLOCK_W'(5)) | !rst_n;
+ 
+   ptf_clock_gate u_maximum_gate (
+     .clk         (clk),
+@@ -182,8 +207,8 @@
+     logic [AVERAGE_W-1:0] pair_high;
+     logic [AVERAGE_W-1:0] quarter_q;
+ 
+-    assign pair_low  = (average[4*quarter+1] > average[4*quarter])   ? average[4*quarter+1] : average[4*quarter];
+-    assign pair_high = (average[4*quarter+3] > average[4*quarter+2]) ? average[4*quarter+3] : average[4*quarter+2];
++    assign pair_low  = (candidate[4*quarter+1] > candidate[4*quarter])   ? candidate[4*quarter+1] : candidate[4*quarter];
++    assign pair_high = (candidate[4*quarter+3] > candidate[4*quarter+2]) ? candidate[4*quarter+3] : candidate[4*quarter+2];
+ 
+     always_ff @(posedge maximum_clk) begin
+       quarter_q <= (pair_high > pair_low) ? pair_high : pair_low;
