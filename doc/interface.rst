@@ -178,9 +178,9 @@ registers 0x10 to 0x18 read the last snapshot taken from the core, so a read
 can be up to 1 us old.
 
 CTRL.SPARE drives ``u_merge.cfg_spare``. In the base revision it has no
-effect, and 0x18 is an unused address. From eco1 on, SPARE set keeps events
-from opening within 32 batches of the previous open (specification, section
-10.1), and the trigger reads SPARE in count cycle ``c + 78`` for batch ``c``.
+effect, and 0x18 is an unused address. From eco1 on, no event opens within 32
+batches of an open after which SPARE has read set in every batch
+(specification, section 10.1), and the trigger reads SPARE in count cycle ``c + 78`` for batch ``c``.
 TRIG_STATUS is then a status register. HOLDOFF is ``u_merge.sts_spare`` as
 the last snapshot found it, and bits 15:1 read 0. ``u_merge.sts_spare`` is
 high in count cycle ``c + 79`` exactly when batch ``c`` is in a hold-off, and

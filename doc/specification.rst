@@ -131,7 +131,8 @@ Group ``g`` is above threshold in count cycle ``c`` when any of its cells has
 ``SUM(c, x) >= THR(c)``. ``RUN(c, g)`` counts the consecutive count cycles,
 ending with ``c``, in which the group is above threshold, saturating at 255.
 The group is masked in count cycle ``c`` when ``LIMIT`` is not 0 and
-``RUN(c - 1, g) > LIMIT``. A masked group therefore stays masked until one
+``RUN(c - 1, g) > LIMIT``. ``RUN`` saturates at 255, so a ``LIMIT`` of 255
+never masks, as 0 does not. A masked group therefore stays masked until one
 count cycle finds it below threshold, after the persistence check of the same
 section of the EUSO-SPB paper.
 
@@ -559,8 +560,8 @@ applies to every revision that contains the change.
 10.1 ECO 1, hold-off after an open
 ----------------------------------
 
-While CTRL.SPARE is set, no event opens within 32 batches of the previous
-open. Batches are decided one a cycle, so this is also 32 cycles.
+No event opens within 32 batches of an open after which SPARE has read set
+in every batch. Batches are decided one a cycle, so this is also 32 cycles.
 
 The trigger reads SPARE once a batch. ``SPARE(c)`` is the value of
 ``u_merge.cfg_spare`` in count cycle ``c + 78``, the cycle before the
@@ -598,10 +599,15 @@ Batches        State at batch start    Photons
 An event that reaches 64 photons closes as in section 4.2, and the batches
 left in its hold-off are discarded. With ``CLOSE`` of 32 or more, the hold-off
 ends while the event is still open, and the event runs its full ``CLOSE``
-batches as usual.
+batches unless it reaches 64 photons first. SPARE then changes nothing for
+an event that does not fill.
 
 SPARE reaches the merge when the core captures a configuration transfer
-(section 5.2). A batch that reads SPARE clear is in no hold-off and ends the
+(section 5.2). As for ``W``, ``N`` and ``CLOSE`` (section 4.4), the batches
+decided around the capture may read either value, so an open within 8
+batches of the capture may or may not start a hold-off, and a hold-off
+running then may or may not end. The testbench accepts either outcome for
+those batches. A batch that reads SPARE clear is in no hold-off and ends the
 one that was running, so an event can open in that batch and in the batches
 after it. A hold-off starts only in the batch after an open, so SPARE that is
 set later, or set again after it read clear, holds off nothing until the next
@@ -620,27 +626,31 @@ share of time spent in hold-offs.
 
 The rule needs a 5-bit down counter and a hold-off flag register in the
 merge. The flag for batch ``c + 1`` is registered in the decision cycle of
-batch ``c`` from ``SPARE(c + 1)``, that batch's open and the counter, so the
-E6 loop gains one input, on the restart from ``IDLE``.
+batch ``c`` from ``SPARE(c + 1)``, that batch's open, the flag itself and
+the counter, and it is clear whenever SPARE reads clear. The E6 loop gains
+one input, on the restart from ``IDLE``. The top adds one status bit with
+one register in each clock domain of the status crossing, so the change
+adds eight flip-flops, against six in the first estimate.
 
 10.2 ECO 2, masked groups out of the maximum
 --------------------------------------------
 
 One hot group raises the threshold of its whole bank in the base revision,
 even when it is masked. From eco2 on, the maximum of section 3.4 leaves out
-the groups masked at the end of the block.
+the groups that were masked during the block.
 
 ``THR = min(63, OFFSET + ((GAIN * M(k)) >> 8))``
 
-``M(k)`` is the maximum of ``AVG(k, g)`` over the groups ``g`` that are not
-masked in count cycle ``128k + 127``, the last count cycle of block ``k``.
-When all 16 groups are masked in that cycle, ``M(k)`` is the maximum over all
-16 groups, as in the base revision. The averages of masked groups keep
-running, so a group whose mask clears returns to the maximum with its full
-average at the next block end. A mask that rises or falls inside a block
-changes the threshold only through the mask of that block's last count
-cycle. The timing of section 3.4 is kept, and the threshold from block ``k``
-applies from count cycle ``128(k + 1) + 8``.
+``M(k)`` is the maximum of ``AVG(k, g)`` over the groups ``g`` that were not
+masked in any count cycle of block ``k`` (count cycles ``128k`` to
+``128k + 127``). When every group was masked in some count cycle of the
+block, ``M(k)`` is the maximum over all 16 groups, as in the base revision.
+The averages of masked groups keep running, so a group that stays unmasked
+for a whole block returns to the maximum with its full average at that
+block's end. The timing of section 3.4 is kept, and the threshold from block
+``k`` applies from count cycle ``128(k + 1) + 8``. ``M(k)`` is fixed at the
+block end, so a new ``OFFSET`` or ``GAIN`` that arrives during the next block
+is applied to the same ``M(k)``, whatever the masks do meanwhile.
 
 10.2.1 One hot group
 ~~~~~~~~~~~~~~~~~~~~
@@ -651,10 +661,11 @@ columns 4 to 7) is hot from count cycle 0. Each of its cells is hit once in
 every 8 cycles, two hits a cycle, so each hot cell holds a count of 3 from its
 third hit on and the group's block sum is 256. All other cells see dark counts
 of 100 kcps, which is 8.9e-5 hits a cycle a cell, or 0.18 hits a block in a
-group. A dark group's average is therefore 0, and 1 at most in a rare block.
+group. A dark group's average is therefore 0, and 2 at most in a rare block.
 
 With every hot cell at 3, a hot cell inside the group sums 27, a hot cell on
-the group's edge 18, and a cell of a neighboring group beside that edge 9.
+the group's edge 18 (12 at its corners), and a cell of a neighboring group
+beside that edge 9 (6 beside a corner).
 The diagonal neighbors' corner cells sum 3. The hot group and its eight
 neighbors (groups 0, 1, 2, 4, 6, 8, 9 and 10) are therefore above the
 starting threshold of 2 within the first 16 cycles, and all nine are masked
@@ -673,30 +684,52 @@ Block   AVG    Base THR     Base masks                   eco2 THR     eco2 masks
 4 on    248    32, then 33  None                         2            Group 5 and its neighbors
 ======= ====== ============ ============================ ============ ============================
 
-Each threshold applies from count cycle ``128k + 8`` of its block. In the
+From block 4 the average goes on to 252, 254 and 255. Each threshold
+applies from count cycle ``128k + 8`` of its block. In the
 base revision the threshold of 18 clears the neighbors' masks, but their sums
 of about 9 lie far below it. From block 3 on the threshold lies above the
 largest possible sum of 27, so the hot group leaves its mask too, and no cell
 of the bank can pass. In eco2 the
-nine groups are masked at the end of block 0, ``M`` is taken over the seven
+nine groups are masked during block 0, ``M`` is taken over the seven
 dark groups (3, 7, 11, 12, 13, 14 and 15), and the threshold stays at 2. These
 seven groups pass dark pairs as in an idle bank. A dark group stays above a
 sum of 2 only while two counts overlap in one neighborhood, which is less
 than 64 cycles for a pair, so they are practically never masked, and the
 fall stops there.
 
-When the hot group goes quiet in count cycle ``s``, its counts leave the
-window by ``s + 64``, and the nine masks clear in the next count cycle. At the
-next block end the hot group's average returns to the maximum and halves
-once a block, for example 127, 63, 31, 15 and 7 after a quiet block boundary.
-The threshold then steps through 17, 9, 5, 3 and 2, as the base revision's
-does after the same group goes quiet.
+When the hot group goes quiet in count cycle ``s``, its last counts leave
+the window by count cycle ``s + 63``, and the nine masks clear by ``s + 64``.
+The hot group returns to the maximum at the end of the first whole block in
+which it is never masked, with its average halved twice by then, for example
+63, 31, 15 and 7 after a quiet block boundary. The threshold then steps
+through 9, 5, 3 and 2, where the base revision's steps through 17, 9, 5, 3
+and 2.
 
 A hot group that starts late in a block, less than about 75 cycles before
-its end, is not yet masked at that block end. It raises the threshold for one block
-(to 5 if it starts 28 cycles before the end), is masked during that block
-while its sums of 27 stay above it, and leaves the maximum at the next block
-end.
+its end, is not masked in that block. It raises the threshold for one block
+(to 5 if it starts 28 cycles before the end), is masked during the next
+block while its sums of 27 stay above the raised threshold, and leaves the
+maximum at that block's end.
+
+A hot group that pauses stays out of the maximum as long as it is masked
+in some cycle of every block. The group of the case above, at four hits a
+cycle (average 511), pauses from count cycle ``128k + 60`` to
+``128k + 129``. Its last hit leaves the window in ``128k + 123`` and its mask
+clears by ``128k + 124``, so it was masked during block ``k`` and the
+threshold stays at 2. A rule that took only the mask of the block's last count cycle would
+have put its average of 375 into the maximum, a threshold of 48 above its
+largest sum of 27 would have followed, and the bank would have passed
+nothing from then on.
+
+The rule has one limit. A group that is never masked during a whole block,
+but is hot late in it while its average is still high from before, enters
+the maximum with that average. The same group pausing from ``128k + 60`` to
+``128(k + 1) + 70`` and then running at four hits a cycle has an average of
+303 at the end of block ``k + 1``, in which it was never masked. The
+threshold of 39 from ``128(k + 2) + 8`` lies above its sums, its run of 65
+cycles has not reached the limit by then, and it is never masked again. The
+bank then passes nothing until the group goes quiet and its average decays,
+as in the base revision after any hot group.
 
 10.2.2 Cascade and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,7 +743,7 @@ as in the case above.
 A cascade that masks every group would leave ``M`` over no group and the
 threshold at ``OFFSET``, where a bank under steady activity could keep every
 group masked and pass nothing. The fallback to all 16 groups prevents this.
-When every group is masked at a block end, the next threshold is the base
+When every group was masked during a block, the next threshold is the base
 revision's, and every group whose sums fall below it in one count cycle
 leaves its mask. A state with every group masked therefore holds the lowered
 threshold for one block at most, and the threshold is then the base
@@ -718,9 +751,10 @@ revision's. Under mixed activity the bank can alternate
 between the two maxima from block to block, and it passes hits in the blocks
 with the lower threshold until their groups are masked again.
 
-The rule needs the mask of the block's last count cycle at the maximum, a
-mask term in each average compare and a 16-input test for all masked, about
-140 gates in each bank and no new register.
+The rule needs a 16-bit record of the groups masked during the block,
+cleared at each block start, a mask term in each average compare, and a
+16-input test for all masked with its own register, about 140 gates and 17
+flip-flops in each bank.
 
 11 Test plan
 ============
