@@ -3,8 +3,15 @@
 # ==========================================================================
 
 CI_DIR    := $(BUILD)/ci
-CI_JOBS   ?= 8
 ci_levels := ptf_bank ptf_merge ptf_top
+
+# The top's mutant draw bounds the time, so its function check gets 8
+# cores. Each partition's steps run one after another on 2 cores beside
+# it, and the top's views and early check take their 4 when both are done.
+# The sum stays at 12 to leave room for other work on the machine.
+CI_TOP_JOBS       ?= 8
+CI_PARTITION_JOBS ?= 2
+CI_LATE_JOBS      ?= 4
 
 # Function checks of each level, with the bench of the top. The top's
 # mutants are drawn over every module of the design, the partitions' RTL
@@ -13,32 +20,90 @@ ci_checks_ptf_top   ?= lock,design,bench,coverage,mutants
 ci_checks_ptf_bank  ?= lock,design,bench
 ci_checks_ptf_merge ?= lock,design,bench
 
-.PHONY: ci ci-function ci-layout ci-early $(ci_levels:%=ci-function-%) $(ci_levels:%=ci-early-%)
-ci: ci-function ci-layout ci-early
+ci_jobs_ptf_top   = $(CI_TOP_JOBS)
+ci_jobs_ptf_bank  = $(CI_PARTITION_JOBS)
+ci_jobs_ptf_merge = $(CI_PARTITION_JOBS)
+
+# $(call ci_step,NAME,COMMAND): runs a step into its own log, and prints
+# the log's tail on a failure or the step's time on success
+ci_step = @mkdir -p $(CI_DIR); start=$$(date +%s); \
+          { $(2); } > $(CI_DIR)/$(1).log 2>&1 || { tail -30 $(CI_DIR)/$(1).log; echo "ci: $(1) failed"; exit 1; }; \
+          echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+
+# --------------------------------------------------------------------------
+# Order
+# --------------------------------------------------------------------------
+
+.PHONY: ci ci-steps ci-top ci-partition-ptf_bank ci-partition-ptf_merge
+
+# make -j 3 here gives the three sequences below their own jobs, whatever
+# the caller passed.
+ci:
+	@$(MAKE) --no-print-directory -j 3 -Otarget ci-steps
 	@echo "ci: every step passed"
 
+ci-steps: ci-function-ptf_top ci-top
+
+# Each early check pulls in the layout steps before it.
+ci-partition-ptf_bank ci-partition-ptf_merge: ci-partition-%:
+	@$(MAKE) --no-print-directory ci-function-$*
+	@$(MAKE) --no-print-directory ci-early-$*
+
+ci-top: ci-partition-ptf_bank ci-partition-ptf_merge
+	@$(MAKE) --no-print-directory ci-early-ptf_top
+
+# --------------------------------------------------------------------------
+# Function checks
+# --------------------------------------------------------------------------
+
+.PHONY: ci-function $(ci_levels:%=ci-function-%)
 ci-function: $(ci_levels:%=ci-function-%)
 
 $(ci_levels:%=ci-function-%): ci-function-%:
-	@mkdir -p $(CI_DIR)
-	signoff run -j $(CI_JOBS) signoff/$*.toml --only $(ci_checks_$*) --out $(CI_DIR)/function_$* \
-	    > $(CI_DIR)/function_$*.log 2>&1 || { tail -30 $(CI_DIR)/function_$*.log; exit 1; }
-	@tail -1 $(CI_DIR)/function_$*.log
+	$(call ci_step,function_$*,signoff run -j $(ci_jobs_$*) signoff/$*.toml --only $(ci_checks_$*) \
+	    --out $(CI_DIR)/function_$*)
 
-# Bank through global placement with the flow checks and equivalence,
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# The bank through global placement with the flow checks and equivalence,
 # then the merge and the top far enough to judge their constraints
-ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ptf_merge-global
-	$(MAKE) --no-print-directory VIEW_STAGE=4_1_global views ptf_top-synth
+.PHONY: ci-layout ci-flow-ptf_bank ci-flow-ptf_merge ci-views
+ci-layout: ci-flow-ptf_bank ci-flow-ptf_merge
+	@$(MAKE) --no-print-directory ci-views
 
+ci-flow-ptf_bank:
+	$(call ci_step,flow_ptf_bank,$(MAKE) --no-print-directory THREADS=$(CI_PARTITION_JOBS) ci-flow)
+
+ci-flow-ptf_merge:
+	$(call ci_step,flow_ptf_merge,$(MAKE) --no-print-directory THREADS=$(CI_PARTITION_JOBS) ptf_merge-global)
+
+# Make may run two views at a time on the free job, so each gets a
+# partition's share.
+ci-views:
+	$(call ci_step,views_ptf_top,$(MAKE) --no-print-directory THREADS=$(CI_PARTITION_JOBS) \
+	    VIEW_STAGE=4_1_global views ptf_top-synth)
+
+# --------------------------------------------------------------------------
+# Early checks
+# --------------------------------------------------------------------------
+
+.PHONY: ci-early $(ci_levels:%=ci-early-%)
 ci-early: $(ci_levels:%=ci-early-%)
 
 ci_early_input_ptf_bank  = $(BUILD)/ptf_bank/4_1_global.def
 ci_early_input_ptf_merge = $(BUILD)/ptf_merge/4_1_global.def
 ci_early_input_ptf_top   = $(BUILD)/ptf_top/synth.v
 
-$(ci_levels:%=ci-early-%): ci-early-%: ci-layout
-	signoff run -j $(CI_JOBS) signoff/$*.toml --early $(ci_early_input_$*) \
-	    > $(CI_DIR)/early_$*.log 2>&1 || { tail -30 $(CI_DIR)/early_$*.log; exit 1; }
-	@tail -1 $(CI_DIR)/early_$*.log
+ci_early_jobs_ptf_bank  = $(CI_PARTITION_JOBS)
+ci_early_jobs_ptf_merge = $(CI_PARTITION_JOBS)
+ci_early_jobs_ptf_top   = $(CI_LATE_JOBS)
+
+ci-early-ptf_bank:  ci-flow-ptf_bank
+ci-early-ptf_merge: ci-flow-ptf_merge
+ci-early-ptf_top:   ci-views
+
+$(ci_levels:%=ci-early-%): ci-early-%:
+	$(call ci_step,early_$*,signoff run -j $(ci_early_jobs_$*) signoff/$*.toml --early $(ci_early_input_$*) \
+	    --out $(CI_DIR)/early_$*)
