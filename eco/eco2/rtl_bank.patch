@@ -8,16 +8,15 @@
  
    ptf_bank_intake u_intake (
      .clk        (clk),
-@@ -121,6 +122,8 @@
+@@ -121,6 +122,7 @@
      .scan_en           (scan_en),
      .entry_row         (entry_row),
      .entry_any         (entry_any),
 +    .mask_now          (mask_now),
-+    .mask_in_use       (sts_mask),
      .cfg_thr_offset    (cfg_thr_offset),
      .cfg_thr_gain      (cfg_thr_gain),
      .threshold         (threshold),
-@@ -140,6 +143,7 @@
+@@ -140,6 +142,7 @@
      .threshold_changed (threshold_changed),
      .mask_limit        (mask_limit_q),
      .pass              (pass),
@@ -45,7 +44,7 @@
  
 --- a/rtl/bank/ptf_bank_threshold.sv
 +++ b/rtl/bank/ptf_bank_threshold.sv
-@@ -6,15 +6,17 @@
+@@ -6,15 +6,16 @@
    import ptf_pkg::*;
    import ptf_bank_pkg::*;
  (
@@ -64,7 +63,6 @@
 +  input  logic [CELLS-1:0]  entry_row,
 +  input  logic              entry_any,
 +  input  logic [GROUPS-1:0] mask_now,
-+  input  logic [GROUPS-1:0] mask_in_use,
 +  input  logic [THR_W-1:0]  cfg_thr_offset,
 +  input  logic [7:0]        cfg_thr_gain,
 +  output logic [THR_W-1:0]  threshold,
@@ -72,25 +70,44 @@
  );
  
    // A row holds at most LANES set bits, so a group's activity fits in
-@@ -155,6 +157,27 @@
+@@ -155,6 +156,46 @@
    end
  
    // --------------------------------------------------------------------------
-+  // Groups in the maximum
++  // Groups masked during the block
 +  // --------------------------------------------------------------------------
 +
-+  // Masked groups enter as zero, unless every group is masked. The test is
-+  // registered from the masks that mask_in_use loads, so the two agree in
-+  // every cycle and the compares gain one gate behind registers.
++  // mask_now holds the mask of count cycle c in cycle c + 7, so the masks of
++  // a block arrive from its phase 4 to phase 3 of the next block. The record
++  // restarts in phase 4 and holds the whole block in the following phase 4,
++  // when the quarters load.
++  localparam logic [BLOCK_W-1:0] PHASE_RECORD = BLOCK_W'(4);
++
++  logic                 record_start;
++  logic [GROUPS-1:0]    masked_in_block_next;
++  logic [GROUPS-1:0]    masked_in_block_q;
 +  logic                 all_masked_q;
 +  logic [GROUPS-1:0]    left_out;
 +  logic [AVERAGE_W-1:0] candidate [GROUPS];
 +
++  assign record_start         = (phase == PHASE_RECORD);
++  assign masked_in_block_next = mask_now | (masked_in_block_q & {GROUPS{~record_start}});
++
++  // The all-masked test is registered from the next record. It then covers
++  // the same block as the record, and its 16-input AND stays off the path
++  // into the quarters.
 +  always_ff @(posedge clk) begin
-+    all_masked_q <= &mask_now;
++    if (!rst_n) begin
++      masked_in_block_q <= '0;
++      all_masked_q      <= 1'b0;
++    end else begin
++      masked_in_block_q <= masked_in_block_next;
++      all_masked_q      <= &masked_in_block_next;
++    end
 +  end
 +
-+  assign left_out = mask_in_use & ~{GROUPS{all_masked_q}};
++  // Recorded groups enter as zero, unless every group is recorded
++  assign left_out = masked_in_block_q & ~{GROUPS{all_masked_q}};
 +
 +  for (genvar group = 0; group < GROUPS; group++) begin : g_candidate
 +    assign candidate[group] = average[group] & {AVERAGE_W{~left_out[group]}};
@@ -100,20 +117,20 @@
    // Highest average, two levels a stage
    // --------------------------------------------------------------------------
  
-@@ -167,8 +190,10 @@
+@@ -167,8 +208,10 @@
    logic [AVERAGE_W-1:0] maximum_next;
    logic [AVERAGE_W-1:0] applied_maximum;
  
 -  // The averages move only in phase 0, so two loads behind it suffice
 -  assign maximum_enable = (phase == BLOCK_W'(1)) | (phase == BLOCK_W'(2)) | !rst_n;
-+  // The quarters must load in phase 4, when mask_in_use holds the masks of
-+  // the block's last count cycle. The quarters of the second load see later
-+  // masks, but the maximum reads them no more.
-+  assign maximum_enable = (phase == BLOCK_W'(4)) | (phase == BLOCK_W'(5)) | !rst_n;
++  // The quarters must load in phase 4, the one cycle in which the record
++  // holds the whole block. Their second load takes the new record's first
++  // cycle, but the maximum no longer reads them.
++  assign maximum_enable = (phase == PHASE_RECORD) | (phase == PHASE_RECORD + 1'b1) | !rst_n;
  
    ptf_clock_gate u_maximum_gate (
      .clk         (clk),
-@@ -182,8 +207,8 @@
+@@ -182,8 +225,8 @@
      logic [AVERAGE_W-1:0] pair_high;
      logic [AVERAGE_W-1:0] quarter_q;
  
