@@ -1,0 +1,280 @@
+--- a/design.json
++++ b/design.json
+@@ -74,7 +74,8 @@
+       "+test=link",
+       "+test=filter",
+       "+test=config",
+-      "+test=holdoff"
++      "+test=holdoff",
++      "+test=masked_max"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/designs/ptf_bank.json
++++ b/designs/ptf_bank.json
+@@ -63,7 +63,8 @@
+       "+test=link",
+       "+test=filter",
+       "+test=config",
+-      "+test=holdoff"
++      "+test=holdoff",
++      "+test=masked_max"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/designs/ptf_merge.json
++++ b/designs/ptf_merge.json
+@@ -63,7 +63,8 @@
+       "+test=link",
+       "+test=filter",
+       "+test=config",
+-      "+test=holdoff"
++      "+test=holdoff",
++      "+test=masked_max"
+     ]
+   },
+   "spec": "doc/specification.rst",
+--- a/tb/ptf_model.sv
++++ b/tb/ptf_model.sv
+@@ -159,6 +159,7 @@
+     bit              group_dirty[BANKS][16];
+     int              run_length[BANKS][16];
+     bit [15:0]       mask[BANKS];
++    bit [15:0]       masked_in_block[BANKS];
+     int              threshold[BANKS];
+ 
+     // Hits awaiting their decision, one entry a count cycle
+@@ -268,6 +269,7 @@
+         pending_max[bank] = 0;
+         applied_max[bank] = 0;
+         mask[bank] = 0;
++        masked_in_block[bank] = 0;
+         threshold[bank] = 0;
+       end
+       apply_cycle = -1;
+@@ -403,13 +405,16 @@
+       for (int bank = 0; bank < BANKS; bank++)
+         for (int group = 0; group < 16; group++) begin
+           mask[bank][group] = (cfg.mask_limit != 0) && (run_length[bank][group] > int'(cfg.mask_limit));
++          masked_in_block[bank][group] |= mask[bank][group];
+           if (group_max[bank][group] >= threshold[bank])
+             run_length[bank][group] = (run_length[bank][group] >= 255) ? 255 : run_length[bank][group] + 1;
+           else
+             run_length[bank][group] = 0;
+         end
+ 
+-      // Block end: the new averages apply eight cycles into the next block
++      // Block end: the new averages apply eight cycles into the next block.
++      // Groups masked in any cycle of the block stay out of the maximum,
++      // unless every group was.
+       if (cycle % BLOCK == BLOCK - 1) begin
+         for (int bank = 0; bank < BANKS; bank++) begin
+           int highest;
+@@ -419,9 +424,11 @@
+             total = (block_activity[bank][group] > 1023) ? 1023 : block_activity[bank][group];
+             average[bank][group] = (average[bank][group] + total) >> 1;
+             block_activity[bank][group] = 0;
+-            if (average[bank][group] > highest)
++            if (average[bank][group] > highest &&
++                (!masked_in_block[bank][group] || masked_in_block[bank] == 16'hFFFF))
+               highest = average[bank][group];
+           end
++          masked_in_block[bank] = 0;
+           pending_max[bank] = highest;
+         end
+         apply_cycle = cycle + 1 + THR_LAG;
+--- a/tb/ptf_tb.sv
++++ b/tb/ptf_tb.sv
+@@ -160,6 +160,8 @@
+   int          series_spacing = 0;
+   int          series_length = 0;
+   bit          stream_on = 0;
++  bit          hot_group_on = 0;
++  bit          sweep_on = 0;
+ 
+   // Workload measurement
+   bit          measure_on = 0;
+@@ -301,6 +303,19 @@
+                    cell_at((offset % series_spacing) % 16, bank + 4 * ((offset / series_spacing) % 3)),
+                    ts_of(bench_cycle) + 16'(bank));
+ 
++    // NW group 5 hot, each cell hit once in every 8 cycles
++    if (hot_group_on)
++      for (int lane = 0; lane < 2; lane++) begin
++        int member;
++        member = (2 * bench_cycle + lane) % 16;
++        drive_lane(lane_taken, 0, lane, cell_at(4 + member / 4, 4 + member % 4), ts_of(bench_cycle) + 16'(lane));
++      end
++
++    // Every NW cell hit once in every 64 cycles
++    if (sweep_on)
++      for (int lane = 0; lane < 4; lane++)
++        drive_lane(lane_taken, 0, lane, (4 * bench_cycle + lane) % 256, ts_of(bench_cycle) + 16'(lane));
++
+     // One photon a cycle, each bank in turn
+     if (stream_on)
+       drive_lane(lane_taken, bench_cycle % 4, 0, cell_at(8 + (bench_cycle / 4) % 4, 8 + (bench_cycle / 16) % 4),
+@@ -2112,6 +2127,140 @@
+   endtask
+ 
+   // ------------------------------------------------------------------------
++  // Threshold without masked groups
++  // ------------------------------------------------------------------------
++
++  // True when a model event holds a photon of bank 0 with this timestamp
++  function automatic bit probe_opened(bit [15:0] ts);
++    foreach (model.events[index])
++      foreach (model.events[index].photons[position])
++        if (model.events[index].photons[position][25:24] == 0 && model.events[index].photons[position][15:0] == ts)
++          return 1;
++    return 0;
++  endfunction
++
++  // Four NW cells of a 2 x 2 square in one cycle, so that each sums 4
++  function automatic void square(int offset, int row, int column, bit [15:0] ts);
++    for (int lane = 0; lane < 4; lane++)
++      photon(offset, 0, lane, cell_at(row + lane / 2, column + lane % 2), ts + 16'(lane));
++  endfunction
++
++  // Waits for count cycle phase of the block, and returns the offset of the
++  // next block's count cycle 0 from the current bench cycle
++  task automatic block_phase(int phase, output int next_block);
++    while (model.cycle % BLOCK != phase)
++      @(cycle_done);
++    next_block = BLOCK - phase + 1;
++  endtask
++
++  // Group 10 starts 61 or 62 cycles before the end of block k with four
++  // hits a cycle, and its mask rises 61 cycles later, in the last count
++  // cycle of block k or the first of block k + 1. Its photons lie a window
++  // apart and never open an event. A square in group 0, decided in block
++  // k + 1, passes only while the threshold stays at 2. LIMIT must be 57 or
++  // more, or the square masks its own group before its decision.
++  task automatic mask_at_block_end(bit in_block);
++    int next_block;
++    int start;
++    trigger_case(in_block ? "mask in the block's last cycle leaves the maximum" :
++                            "mask one cycle later keeps the group in the maximum", 1, in_block ? 1 : 0, 2);
++    block_phase(20, next_block);
++    start = next_block - (in_block ? 62 : 61);
++    for (int offset = start; offset < next_block; offset++)
++      for (int lane = 0; lane < 4; lane++) begin
++        int member;
++        member = (offset == start) ? (lane / 2) * 4 + lane % 2 : (4 * (offset - start) + lane) % 16;
++        photon(offset, 0, lane, cell_at(8 + member / 4, 8 + member % 4), 16'(1000 * (4 * (offset - start) + lane)));
++      end
++    square(next_block + 10, 1, 1, ts_of(bench_cycle + next_block + 10) + 16'd20000);
++    wait_cycles(next_block + 100);
++    if ((model.threshold[0] == 2) != in_block)
++      fail("bench", $sformatf("model threshold %0d in the block after, %s planned", model.threshold[0],
++                              in_block ? "2" : "above 2"));
++    separate(700);
++  endtask
++
++  // Group 10 is busy for the first 62 cycles of a block, masked from its
++  // cycle 61 and clear again from cycle 126. It was masked during the block,
++  // so it stays out of the maximum, and the square passes.
++  task automatic mask_cleared_in_block();
++    int next_block;
++    trigger_case("mask cleared before the block end still leaves the maximum", 1, 1, 2);
++    block_phase(20, next_block);
++    for (int offset = next_block; offset < next_block + 62; offset++)
++      for (int lane = 0; lane < 4; lane++) begin
++        int member;
++        member = (offset == next_block) ? (lane / 2) * 4 + lane % 2 : (4 * (offset - next_block) + lane) % 16;
++        photon(offset, 0, lane, cell_at(8 + member / 4, 8 + member % 4), 16'(1000 * (4 * (offset - next_block) + lane)));
++      end
++    square(next_block + BLOCK + 10, 1, 1, ts_of(bench_cycle + next_block + BLOCK + 10) + 16'd20000);
++    wait_cycles(next_block + BLOCK + 100);
++    if (model.threshold[0] != 2)
++      fail("bench", $sformatf("model threshold %0d in the block after, 2 planned", model.threshold[0]));
++    separate(700);
++  endtask
++
++  task automatic run_masked_max();
++    bit [15:0] probe_ts;
++
++    // One hot NW group among dark counts, at the reset settings. Its
++    // neighbors' edge cells sum 9, so all nine groups stay masked, and
++    // the threshold stays at the offset.
++    expect_no_drop = 0;
++    configure(16'h000F, 16'h2002, 16'h0048, 16'h1002, 16'd640);
++    traffic_everywhere(373);
++    hot_group_on = 1;
++    wait_cycles(6 * BLOCK);
++    if (model.threshold[0] != 2 || model.mask[0] != 16'h0777)
++      fail("bench", $sformatf("model threshold %0d and mask %h with a hot group 5, 2 and 0777 planned",
++                              model.threshold[0], model.mask[0]));
++    probe_ts = ts_of(bench_cycle + 10) + 16'd30000;
++    square(10, 13, 13, probe_ts);
++    square(30, 6, 9, probe_ts + 16'd100);
++    wait_cycles(STALE_CYCLES);
++    expect_register(7'h14, 16'h0777, "10.2");
++    expect_thresholds(2, 2, 2, 2, "10.2");
++    if (!probe_opened(probe_ts))
++      fail("10.2", "square in a dark group opened no event beside the hot group");
++    if (probe_opened(probe_ts + 16'd100))
++      fail("10.2", "square in a neighbor of the hot group opened an event");
++
++    // The hot group goes quiet. The masks clear once the window is empty,
++    // and its average leaves the threshold as it halves.
++    hot_group_on = 0;
++    wait_cycles(6 * BLOCK);
++    expect_register(7'h14, 16'h0000, "10.2");
++    expect_thresholds(2, 2, 2, 2, "10.2");
++    traffic_off();
++    check_counters("hot group");
++
++    // Masks of the block's last count cycle
++    hot_setting(7'h02, 16'd60);
++    mask_at_block_end(1);
++    mask_at_block_end(0);
++    mask_cleared_in_block();
++    trigger_case("", 1);
++
++    // Every NW group masked: the threshold follows all groups, as in the
++    // base revision, and the masks hold while every cell counts one
++    expect_no_drop = 0;
++    hot_setting(7'h02, 16'h0048);
++    sweep_on = 1;
++    wait_cycles(6 * BLOCK);
++    if (model.mask[0] != 16'hFFFF || model.threshold[0] != 5)
++      fail("bench", $sformatf("model threshold %0d and mask %h with every NW cell counting one, 5 and FFFF planned",
++                              model.threshold[0], model.mask[0]));
++    wait_cycles(STALE_CYCLES);
++    expect_register(7'h14, 16'hFFFF, "10.2");
++    expect_thresholds(5, 2, 2, 2, "10.2");
++    sweep_on = 0;
++    wait_cycles(8 * BLOCK);
++    expect_register(7'h14, 16'h0000, "10.2");
++    expect_thresholds(2, 2, 2, 2, "10.2");
++    check_counters("every group masked");
++  endtask
++
++  // ------------------------------------------------------------------------
+   // Registers, time base and writes during traffic
+   // ------------------------------------------------------------------------
+ 
+@@ -2245,7 +2394,7 @@
+     @(run_start);
+     case (test_name)
+       "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config",
+-      "holdoff": ;
++      "holdoff", "masked_max": ;
+       default: begin
+         fail("8", $sformatf("unknown test %s", test_name));
+         finish_run();
+@@ -2332,5 +2481,13 @@
+       finish_run();
+     end
+   end
++
++  initial begin
++    @(run_start);
++    if (test_name == "masked_max") begin
++      run_masked_max();
++      finish_run();
++    end
++  end
+ 
+ endmodule
