@@ -68,7 +68,83 @@ The last row changes one AND2x2 of the placed netlist into an OR2x2, and the
 job fails as it should. The checker's lines are kept in
 ``tools/logs/equiv.txt``.
 
-4 Not covered
+4 CI time
+=========
+
+``.ci/run`` ran its steps one after another, each on 8 cores, and took 21.9
+minutes in a clean clone of 93fc604. The top's function check took 12.2
+minutes of that, nearly all of it in the mutant draw, and the early checks
+of the bank and the merge took 5.6 minutes together. The draw's runs and
+proofs already spread over every core that ``-j`` gives, and the command has
+no other setting that shortens them without a smaller draw. The gain
+therefore comes from running the other steps beside the draw.
+
+``scripts/ci.mk`` now runs three sequences with ``make -j 3``. The top's
+function check runs on 8 cores. Beside it, the bank and the merge each run
+their function check, their flow through global placement and their early
+check in turn, on 2 cores each. When both are done, the partition views, the
+top's synthesis and the top's early check follow on 4 cores. No more than 12
+cores are asked for at any time. Each step writes ``build/ci/NAME.log`` and
+prints its time. A failing step prints the tail of its log and fails CI once
+the steps already running have ended. This was tried with check lists that
+the command refuses, which stopped all three function checks with their
+tails printed and ``make`` ending with status 2.
+
+The new order was timed twice in clean clones of 93fc604 with only
+``scripts/ci.mk`` changed, so that both orders judge the same design. Other
+long runs shared the 15-core machine throughout (builds and a whole
+sign-off of the bank, and equivalence runs of the late changes), and far
+more of them during the new order's runs. The table gives each step's time in seconds
+from the CI log and the log files' times, and the one-minute load average
+sampled every minute over each run.
+
+=================================== ========= ========= =========
+Step                                Before    After 1   After 2
+=================================== ========= ========= =========
+Function check, ``ptf_bank``        65        181       152
+Function check, ``ptf_merge``       60        173       151
+Function check, ``ptf_top``         732       1251      1028
+Bank flow, checks and equivalence   38        103       86
+Merge flow                          25        60        57
+Partition views, top synthesis      20        18        23
+Early check, ``ptf_bank``           160       763       601
+Early check, ``ptf_merge``          177       901       735
+Early check, ``ptf_top``            38        59        58
+Whole ``.ci/run``                   1314      1252      1028
+CPU time, user and system           6048      6187      6044
+Load average, mean                  8.4       23.4      19.9
+Load average, highest               12.7      28.6      23.3
+=================================== ========= ========= =========
+
+The CI steps themselves kept 4.6 to 5.9 of the 15 cores busy on average,
+so the other work added a load of about 4 during the first run and about 14
+to 19 during the other two. Under that load the new order took
+20.9 and 17.1 minutes. In the second run the partitions' sequences and the
+top's early check ended within a few seconds of the top's function check.
+
+On a machine of its own CI would take about 12.5 minutes. The top's function
+check keeps its 8 cores and took 732 s beside a load of about 4. A trial of
+the new order at a789b50, with the top's check cut to design and bench and
+a load of 8 to 10, ran the merge's sequence in 550 s (function check 85 s,
+flow 26 s, early check 439 s). With the views and the top's early check,
+about 80 s, the partitions finish before the top's check. The top's mutant
+draw is therefore what binds. In the first run it spent about 3 minutes
+preparing and building the mutated design, and then about 9 minutes on 8
+cores running its 50 mutants, the redraws of those set aside and the proofs
+of the survivors, each of which is given up after about a minute. The early
+checks of the partitions come next, at 7 to 15 minutes on 2 cores each,
+depending on the load.
+
+The same trial failed at a789b50 in the bank's flow check, on a spare flop
+that global placement adds after the supply pins have been connected::
+
+   FAIL  supply pin spare_threshold_0/VDD is not on a supply net
+   check_flow: 1 failed
+
+CI does not pass at that commit until the spare cells get their supply
+connection. The new order was not timed on an idle machine.
+
+5 Not covered
 =============
 
 The checks run on the bank only, on the functional constraints, after global
