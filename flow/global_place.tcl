@@ -21,6 +21,7 @@ source $flow_dir/lib/spares.tcl
 foreach {site patterns} $spare_sites {
     place_spares $site $patterns clk
 }
+global_connect
 
 estimate_parasitics -placement
 report_stage 4_1_global
