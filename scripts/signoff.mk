@@ -19,7 +19,8 @@ SIGNOFF_VIEW_STAGE ?= final
 
 # The ECO rules add the files that each revision builds (its GDS and views)
 # to ECO_TARGETS, and its sign-off configurations, in the order in which
-# they must run, to ECO_SIGNOFF (eco1 merge and top, then eco2 bank).
+# they must run, to ECO_SIGNOFF (eco1 merge and top, then eco2 bank and
+# top).
 ECO_TARGETS ?=
 ECO_SIGNOFF ?=
 
@@ -27,19 +28,30 @@ ECO_SIGNOFF ?=
 # Inputs of the own checks
 # --------------------------------------------------------------------------
 
+# A revision runs the same checks in a sub-make. CHECK_RUN names it,
+# CHECK_ROOT holds its three level folders and CHECK_SOURCES its patched
+# copy of rtl/, tb/ and models/. Left empty, they give the base checks.
+CHECK_RUN     ?=
+CHECK_ROOT    ?= $(BUILD)
+CHECK_SOURCES ?=
+
+run_prefix    := $(if $(CHECK_RUN),$(CHECK_RUN)_)
+check_work    := $(checks_dir)$(if $(CHECK_RUN),/$(CHECK_RUN))
+source_prefix := $(if $(CHECK_SOURCES),$(CHECK_SOURCES)/)
+
 # Every level is judged at its final stage. STAGE_<level> names an earlier
 # stage for a trial, and the checks then fail where parasitics are missing.
 stage_of   = $(or $(STAGE_$(1)),final)
-netlist_of = $(BUILD)/$(1)/$(call stage_of,$(1)).v
+netlist_of = $(CHECK_ROOT)/$(1)/$(call stage_of,$(1)).v
 
 cell_models := $(checks_dir)/cells/asap7_cells.v
-sram_models := models/fakeregfile_64x64.sv models/fakeram_256x64.sv
-top_rtl     := $(rtl_common) $(sort $(wildcard rtl/bank/*_pkg.sv)) \
-               $(filter-out %_pkg.sv,$(sort $(wildcard rtl/bank/*.sv))) \
-               $(sort $(wildcard rtl/merge/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-bench_files := tb/ptf_model.sv tb/ptf_tb.sv
+sram_models := $(addprefix $(source_prefix),models/fakeregfile_64x64.sv models/fakeram_256x64.sv)
+top_rtl     := $(addprefix $(source_prefix),$(rtl_common) $(sort $(wildcard rtl/bank/*_pkg.sv)) \
+                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/bank/*.sv))) \
+                   $(sort $(wildcard rtl/merge/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+bench_files := $(addprefix $(source_prefix),tb/ptf_model.sv tb/ptf_tb.sv)
 
-check_env = BUILD_ROOT=$(BUILD) FLOW_DIR=$(CURDIR)/flow PNR_THREADS=$(CHECK_THREADS) SIM_THREADS=$(CHECK_THREADS) \
+check_env = BUILD_ROOT=$(CHECK_ROOT) FLOW_DIR=$(CURDIR)/flow PNR_THREADS=$(CHECK_THREADS) SIM_THREADS=$(CHECK_THREADS) \
             $(foreach level,$(signoff_levels),$(if $(STAGE_$(level)),STAGE_$(level)=$(STAGE_$(level))))
 
 # The kit ships RVT models only. The LVT and SLVT cells are the same
@@ -78,35 +90,70 @@ level_netlists = $(if $(filter ptf_top,$(1)),$(foreach level,$(signoff_levels),$
 
 .PHONY: $(signoff_levels:%=check-scan-%)
 $(signoff_levels:%=check-scan-%): check-scan-%: $(cell_models)
-	$(call own_check,scan_$*,$(check_env) scripts/scan_shift.sh $* $(checks_dir)/scan/$* \
+	$(call own_check,$(run_prefix)scan_$*,$(check_env) scripts/scan_shift.sh $* $(check_work)/scan/$* \
 	    "$(call level_netlists,$*) $(sram_models) $(cell_models)")
 
 .PHONY: check-xcheck-rtl check-xcheck-netlist
 check-xcheck-rtl: $(cell_models)
-	$(call own_check,xcheck_rtl,$(check_env) scripts/xcheck.sh rtl $(checks_dir)/xcheck \
+	$(call own_check,$(run_prefix)xcheck_rtl,$(check_env) scripts/xcheck.sh rtl $(check_work)/xcheck \
 	    "$(top_rtl) $(sram_models) $(cell_models)")
 check-xcheck-netlist: $(cell_models)
-	$(call own_check,xcheck_netlist,$(check_env) scripts/xcheck.sh netlist $(checks_dir)/xcheck \
+	$(call own_check,$(run_prefix)xcheck_netlist,$(check_env) scripts/xcheck.sh netlist $(check_work)/xcheck \
 	    "$(call level_netlists,ptf_top) $(sram_models) $(cell_models)")
 
 .PHONY: $(timing_modes:%=check-flat-timing-%)
 $(timing_modes:%=check-flat-timing-%): check-flat-timing-%:
-	$(call own_check,flat_timing_$*,$(check_env) MODE=$* \
-	    scripts/run_check.sh flat_timing_$* scripts/flat_timing.tcl $(checks_dir)/flat)
+	$(call own_check,$(run_prefix)flat_timing_$*,$(check_env) MODE=$* \
+	    scripts/run_check.sh flat_timing_$* scripts/flat_timing.tcl $(check_work)/flat)
 
 check-clock-balance:
-	$(call own_check,clock_balance,$(check_env) \
-	    scripts/run_check.sh clock_balance scripts/clock_balance.tcl $(checks_dir)/flat)
+	$(call own_check,$(run_prefix)clock_balance,$(check_env) \
+	    scripts/run_check.sh clock_balance scripts/clock_balance.tcl $(check_work)/flat)
 
 .PHONY: $(signoff_levels:%=check-targets-%)
 $(signoff_levels:%=check-targets-%): check-targets-%:
-	$(call own_check,targets_$*,$(check_env) LEVEL=$* \
-	    scripts/run_check.sh targets_$* scripts/targets.tcl $(checks_dir)/targets)
+	$(call own_check,$(run_prefix)targets_$*,$(check_env) LEVEL=$* \
+	    scripts/run_check.sh targets_$* scripts/targets.tcl $(check_work)/targets)
 
 check-power: $(cell_models)
-	$(call own_check,power,$(check_env) NETLISTS="$(call level_netlists,ptf_top)" \
+	$(call own_check,$(run_prefix)power,$(check_env) NETLISTS="$(call level_netlists,ptf_top)" \
 	    MODELS="$(sram_models) $(cell_models)" BENCH="$(bench_files)" \
-	    scripts/power_ratio.sh $(checks_dir)/power)
+	    scripts/power_ratio.sh $(check_work)/power)
+
+# --------------------------------------------------------------------------
+# Own checks of the revisions
+# --------------------------------------------------------------------------
+
+# Each revision is checked at its own top, with the level folders that it
+# ships. A level that it leaves alone comes from the revision before it.
+check_revisions := eco1 eco2
+
+level_folder_eco1_ptf_bank  := ptf_bank
+level_folder_eco1_ptf_merge := eco1/ptf_merge
+level_folder_eco1_ptf_top   := eco1/ptf_top
+level_folder_eco2_ptf_bank  := eco2/ptf_bank
+level_folder_eco2_ptf_merge := eco1/ptf_merge
+level_folder_eco2_ptf_top   := eco2/ptf_top
+
+revision_root = $(checks_dir)/$(1)/root
+
+.PHONY: revision-checks $(check_revisions:%=%-checks) $(check_revisions:%=%-check-root)
+revision-checks: $(check_revisions:%=%-checks)
+
+# A folder that does not exist yet is linked all the same, so that every
+# check that reads it fails on the missing file rather than reading another
+# revision's.
+$(check_revisions:%=%-check-root): %-check-root:
+	@rm -rf $(call revision_root,$*) && mkdir -p $(call revision_root,$*)
+	@$(foreach level,$(signoff_levels),ln -s $(abspath $(BUILD)/$(level_folder_$*_$(level))) $(call revision_root,$*)/$(level); \
+	    test -d $(call revision_root,$*)/$(level) || echo "$* check root: no folder $(BUILD)/$(level_folder_$*_$(level))";)
+
+# The revision's old results go first, since a check that a failed
+# prerequisite skips would otherwise leave an earlier verdict standing.
+$(check_revisions:%=%-checks): %-checks: %-check-root
+	@rm -f $(results_dir)/$*_*.log $(results_dir)/$*_*.status
+	$(MAKE) --no-print-directory -j1 -k own-checks CHECK_RUN=$* CHECK_ROOT=$(call revision_root,$*) \
+	    CHECK_SOURCES=$(BUILD)/$*/src
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -114,9 +161,13 @@ check-power: $(cell_models)
 
 final_files := $(foreach level,$(signoff_levels),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
 
-signoff_configs := $(signoff_levels) $(ECO_SIGNOFF)
+# ECO_SIGNOFF is only complete once the ECO rules are read, after this
+# file, so the list is expanded late and a rule exists for every
+# configuration in signoff/.
+signoff_configs  = $(signoff_levels) $(ECO_SIGNOFF)
+signoff_runnable := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 
-.PHONY: signoff signoff-build signoff-summary $(signoff_configs:%=signoff-%)
+.PHONY: signoff signoff-build signoff-summary $(signoff_runnable:%=signoff-%)
 
 # Each step runs even when an earlier one failed, so that one call gives
 # every verdict. The sign-off runs go one at a time, since a whole run can
@@ -126,6 +177,7 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-build
 	-$(MAKE) --no-print-directory -j1 -k $(signoff_configs:%=signoff-%)
 	-$(MAKE) --no-print-directory -j1 -k own-checks
+	-$(MAKE) --no-print-directory -j1 -k revision-checks
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-build:
@@ -134,17 +186,19 @@ signoff-build:
 	    || { echo "build  a stage stopped  FAIL"; false; })
 
 # The verdict is the command's last line.
-$(signoff_configs:%=signoff-%): signoff-%:
+$(signoff_runnable:%=signoff-%): signoff-%:
 	$(call own_check,signoff_$*,signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$*.toml > $(results_dir)/signoff_$*.run 2>&1; \
 	    status=$$?; tail -1 $(results_dir)/signoff_$*.run | grep -q '^SIGNOFF PASS' \
 	    && echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run)  PASS" \
 	    || { echo "signoff $*  $$(tail -1 $(results_dir)/signoff_$*.run) (exit $$status)  FAIL"; false; })
 
-# A step with no result line failed, whatever stopped it.
-summary_steps = build $(signoff_configs:%=signoff_%) \
-                $(signoff_levels:%=scan_%) xcheck_rtl xcheck_netlist \
+# A step with no result line failed, whatever stopped it. The lines of a
+# revision's checks carry its name in front.
+own_steps     = $(signoff_levels:%=scan_%) xcheck_rtl xcheck_netlist \
                 $(timing_modes:%=flat_timing_%) clock_balance \
                 $(signoff_levels:%=targets_%) power
+summary_steps = build $(signoff_configs:%=signoff_%) $(own_steps) \
+                $(foreach revision,$(check_revisions),$(own_steps:%=$(revision)_%))
 
 signoff-summary:
 	@echo "=========================================================================="
@@ -154,7 +208,8 @@ signoff-summary:
 	for step in $(summary_steps); do \
 	    line=$$(grep -E '(PASS|FAIL)$$' $(results_dir)/$$step.log 2>/dev/null | tail -1); \
 	    status=$$(cat $(results_dir)/$$step.status 2>/dev/null); \
-	    if [ -z "$$line" ]; then line="$$step  no result  FAIL"; fi; \
+	    if [ -z "$$line" ]; then line="$$step  no result  FAIL"; \
+	    else case " $(check_revisions) " in *" $${step%%_*} "*) line="$${step%%_*} $$line" ;; esac; fi; \
 	    if [ "$$status" != 0 ] || [ "$${line%PASS}" = "$$line" ]; then failed=$$((failed + 1)); fi; \
 	    echo "$$line"; \
 	done; \
