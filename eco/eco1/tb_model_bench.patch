@@ -228,7 +228,7 @@
            if (events[$].photons.size() == EVENT_PHOTONS) begin
              events[$].closed = 1;
              state = TRIG_IDLE;
-@@ -523,14 +632,134 @@
+@@ -523,14 +632,147 @@
      // Status
      // ----------------------------------------------------------------------
  
@@ -267,6 +267,19 @@
 +    function void spare_extend(int latest);
 +      if (spare_pending && latest - SPARE_READ > spare_last)
 +        spare_last = latest - SPARE_READ;
++    endfunction
++
++    // A capture seen at the ports narrows the change to the batches that
++    // read SPARE from earliest to latest
++    function void spare_narrow(int earliest, int latest);
++      if (!spare_pending)
++        return;
++      if (earliest - SPARE_READ > spare_first)
++        spare_first = earliest - SPARE_READ;
++      if (latest - SPARE_READ < spare_last)
++        spare_last = latest - SPARE_READ;
++      if (spare_last < spare_first)
++        spare_last = spare_first;
 +    endfunction
 +
 +    function void save_trigger();
@@ -377,15 +390,17 @@
    // Two synchronizer flops, the top stage and the partition stage lie
    // between rst_n and a bank, so hit_ready can't rise before the fourth
    // rising edge after the release.
-@@ -155,6 +159,7 @@
+@@ -155,6 +159,9 @@
    int          series_count = 0;
    int          series_spacing = 0;
    int          series_length = 0;
 +  bit          stream_on = 0;
++  bit          capture_armed = 0;
++  int          capture_cycle = -1;
  
    // Workload measurement
    bit          measure_on = 0;
-@@ -296,6 +301,11 @@
+@@ -296,6 +303,11 @@
                     cell_at((offset % series_spacing) % 16, bank + 4 * ((offset / series_spacing) % 3)),
                     ts_of(bench_cycle) + 16'(bank));
  
@@ -397,7 +412,20 @@
      // Timestamps are spread by more than the window, so these hits never
      // open an event themselves.
      offset = bench_cycle - hot_base;
-@@ -400,6 +410,8 @@
+@@ -327,6 +339,12 @@
+ 
+     track_core(ready_now, {lane_ready[3], lane_ready[2], lane_ready[1], lane_ready[0]});
+ 
++    // First count cycle with SE hit_ready low after an armed CTRL write
++    if (capture_armed && core_state == CORE_ACTIVE && !ready_now[12]) begin
++      capture_armed = 0;
++      capture_cycle = model.cycle;
++    end
++
+     // Lane inputs for the coming edge
+     foreach (lane_taken[index])
+       lane_taken[index] = 0;
+@@ -400,6 +418,8 @@
          core_state = CORE_RESET;
          reset_age = 0;
          saw_ready_low = 0;
@@ -406,7 +434,7 @@
          model.reset();
          model.cfg.copy_from(reset_config);
          link_reset();
-@@ -426,6 +438,8 @@
+@@ -426,6 +446,8 @@
            fail("5.4", "evt_valid high before the core left reset");
          if (ready_now != 0) begin
            core_state = CORE_ACTIVE;
@@ -415,7 +443,7 @@
            if (release_timed && release_edges < RESET_STAGES)
              fail("5.4", $sformatf("hit ready %0d rising edges after rst_n rose, at least %0d expected",
                                    release_edges, RESET_STAGES));
-@@ -471,6 +485,9 @@
+@@ -471,6 +493,9 @@
    function automatic void link_reset();
      words_left = 0;
      received.delete();
@@ -425,7 +453,7 @@
      link_holding = 0;
      next_event = 0;
      delivered = 0;
-@@ -531,11 +548,11 @@
+@@ -531,11 +556,11 @@
        score_event();
    endfunction
  
@@ -441,7 +469,7 @@
          return 0;
      return 1;
    endfunction
-@@ -551,14 +568,33 @@
+@@ -551,14 +576,33 @@
      return text;
    endfunction
  
@@ -477,7 +505,7 @@
          found = index;
          break;
        end
-@@ -567,26 +603,96 @@
+@@ -567,26 +611,96 @@
  
      if (found < 0) begin
        string expected_text;
@@ -591,7 +619,7 @@
    endfunction
  
    // ========================================================================
-@@ -652,7 +758,7 @@
+@@ -652,7 +766,7 @@
    endfunction
  
    function automatic bit status_address(bit [6:0] address);
@@ -600,7 +628,7 @@
    endfunction
  
    always @(negedge ring_clk) begin : ring_driver
-@@ -709,6 +815,9 @@
+@@ -709,6 +823,9 @@
          echo_next.check_data = !status_address(address);
          echo_next.capture = ring_frame;
        end
@@ -610,7 +638,7 @@
        if (ring_current.write && ring_frame == 2 && ring_accepting && address <= 7'h04)
          ring_image[address] = ring_current.data & register_mask(address);
        ring_frame++;
-@@ -721,6 +830,16 @@
+@@ -721,6 +838,16 @@
      -> ring_cycle_done;
    end
  
@@ -627,7 +655,7 @@
    // ========================================================================
    // Sequencer steps
    // ========================================================================
-@@ -808,6 +927,8 @@
+@@ -808,6 +935,8 @@
    task automatic settle_step();
      ready_check_on = 0;
      wait_ring_cycles(SETTLE_RING);
@@ -636,7 +664,7 @@
      for (int address = 0; address < 5; address++)
        model.cfg.set_register(8'(address), ring_image[address]);
      ready_enable = ring_image[0][3:0];
-@@ -830,8 +951,12 @@
+@@ -830,8 +959,12 @@
    // the first frame that counts is driven on the fourth falling edge after
    // release.
    task automatic ring_reset_step();
@@ -649,7 +677,7 @@
      ring_rst_n = 1'b0;
      ring_accepting = 0;
      ring_grace = ring_reset_edges;
-@@ -844,6 +969,8 @@
+@@ -844,6 +977,8 @@
      ring_rst_n = 1'b1;
      repeat (ring_reset_edges - 1) @(ring_cycle_done);
      ring_accepting = 1;
@@ -658,7 +686,7 @@
      ring_post(1'b0, 7'h00, 16'h0000, 3);
    endtask
  
-@@ -857,6 +984,7 @@
+@@ -857,6 +992,7 @@
      ready_policy = READY_HIGH;
      while (link_idle_cycles < 300 || words_left != 0)
        @(cycle_done);
@@ -666,7 +694,7 @@
      ready_policy = saved;
    endtask
  
-@@ -1626,7 +1754,7 @@
+@@ -1626,7 +1762,7 @@
      for (int bank = 0; bank < 4; bank++)
        for (int lane = 0; lane < 4; lane++)
          plan_hit(at, bank, lane, cell_at(5 + lane / 2, 5 + lane % 2), ts_of(at) + 16'(bank * 4 + lane));
@@ -675,10 +703,34 @@
        @(cycle_done);
    endtask
  
-@@ -1835,13 +1963,162 @@
-   endtask
- 
-   // ------------------------------------------------------------------------
+@@ -1832,6 +1968,243 @@
+     separate(300);
+     trigger_case("", 1);
+     check_counters("late masks and the diagonal corner");
++
++    // NW group 5 above threshold for 400 cycles. RUN saturates at 255, so
++    // LIMIT 255 never masks it, where 254 masks it from its 256th cycle.
++    expect_no_drop = 0;
++    hot_setting(7'h03, 16'h1002);
++    for (int limit = 255; limit >= 254; limit--) begin
++      hot_setting(7'h02, 16'(limit));
++      for (int offset = 10; offset < 410; offset++)
++        for (int lane = 0; lane < 2; lane++) begin
++          int member;
++          member = (2 * offset + lane) % 16;
++          photon(offset, 0, lane, cell_at(4 + member / 4, 4 + member % 4), ts_of(bench_cycle + offset) + 16'(lane));
++        end
++      wait_cycles(405);
++      if (model.run_length[0][5] != 255 || model.mask[0][5] != (limit == 254))
++        fail("bench", $sformatf("LIMIT %0d: model run %0d and mask %0d after 395 cycles above threshold", limit,
++                                model.run_length[0][5], model.mask[0][5]));
++      drain();
++    end
++    hot_setting(7'h02, 16'h0000);
++    check_counters("LIMIT 255 and 254");
++  endtask
++
++  // ------------------------------------------------------------------------
 +  // Hold-off after an open
 +  // ------------------------------------------------------------------------
 +
@@ -757,6 +809,17 @@
 +    burst(20, 10, ts_of(bench_cycle + 20), 64, 63);
 +    pair(20 + 33, 1, ts_of(bench_cycle + 20 + 33) + 16'd20000);
 +    separate(300);
++
++    // With CLOSE 40 the event fills at 64 photons in its eighth batch. The
++    // hold-off still runs, so a pair 20 batches after the open is discarded
++    // and one 33 batches after opens, before CLOSE would have ended it.
++    ring_write(7'h03, 16'h2802);
++    settle_config();
++    trigger_case("64 photons before a CLOSE of 40", 1, 2, 64, 2);
++    burst(20, 10, ts_of(bench_cycle + 20), 64, 63);
++    pair(20 + 20, 1, ts_of(bench_cycle + 20 + 20) + 16'd10000);
++    pair(20 + 33, 1, ts_of(bench_cycle + 20 + 33) + 16'd20000);
++    separate(300);
 +    trigger_case("", 1);
 +    if (model.holdoff_discards == 0 || model.holdoff_joins == 0)
 +      fail("bench", "no photon was discarded or joined in a hold-off");
@@ -825,12 +888,66 @@
 +                              model.events.size()));
 +    settle_config();
 +    check_counters("core reset in a hold-off");
++
++    spare_after_clear();
 +  endtask
 +
-+  // ------------------------------------------------------------------------
-   // Registers, time base and writes during traffic
-   // ------------------------------------------------------------------------
++  // An open in batch t with SPARE read clear in t + 1 starts no hold-off,
++  // even when SPARE is set from t + 2 on, so a photon in t + 32 opens at
++  // N = 1. The CTRL write that sets SPARE also disables the SE bank, and the
++  // fall of SE hit_ready marks the capture. The switch then lies among the
++  // batches read within 8 cycles of the capture, widened by 4 for the path
++  // to hit_ready. A round is exact when all of them fall from t + 2 to
++  // t + 32. The first round measures the write's delay, and later rounds
++  // place the open from it.
++  task automatic spare_after_clear();
++    int delay;
++    int exact;
++    int open;
++    int write_at;
++
++    ring_write(7'h00, 16'h000F);
++    ring_write(7'h03, 16'h0101);
++    settle_config();
++    delay = 115;
++    exact = 0;
++    for (int round = 0; round < 4; round++) begin
++      drain();
++      open = model.cycle + 59;
++      photon(60, 0, 0, cell_at(2, 2), ts_of(bench_cycle + 60));
++      photon(92, 1, 0, cell_at(2, 2), ts_of(bench_cycle + 92) + 16'd20000);
++      write_at = open + 97 - delay + 3 * (round % 3) - 3;
++      while (model.cycle < write_at)
++        @(cycle_done);
++      write_at = model.cycle;
++      capture_cycle = -1;
++      capture_armed = 1;
++      ring_write(7'h00, 16'h0107);
++      while (capture_armed)
++        @(cycle_done);
++      if (round == 0)
++        delay = capture_cycle - write_at;
++      model.spare_narrow(capture_cycle - 12, capture_cycle + 8);
++      drain();
++      if (model.spare_first >= open + 2 && model.spare_last <= open + 32) begin
++        exact++;
++        if (model.events.size() == 0 || model.events[$].open_batch != open + 32)
++          fail("bench", $sformatf("photon 32 batches after the open of batch %0d, with SPARE clear in the next, did not open",
++                                  open));
++      end
++      ring_write(7'h00, 16'h000F);
++      while (lane_ready[3][0] !== 1'b1)
++        @(cycle_done);
++    end
++    settle_config();
++    $display("SPARE set after a clear batch: %0d exact rounds, write to capture %0d cycles", exact, delay);
++    if (exact == 0)
++      fail("bench", "no SPARE capture fell from 2 to 32 batches after an open");
++    check_counters("SPARE set after a clear batch");
+   endtask
  
+   // ------------------------------------------------------------------------
+@@ -1841,7 +2214,7 @@
    task automatic run_config();
      bit [15:0] value;
      bit [6:0]  unused_addresses[4];
@@ -839,7 +956,7 @@
  
      // Reset values and unused addresses
      expect_register(7'h00, CTRL_RESET, "interface 3");
-@@ -1850,8 +2127,10 @@
+@@ -1850,8 +2223,10 @@
      expect_register(7'h03, TRIGGER_RESET, "interface 3");
      expect_register(7'h04, WINDOW_RESET, "interface 3");
      wait_cycles(STALE_CYCLES);
@@ -851,7 +968,7 @@
      foreach (unused_addresses[index]) begin
        ring_write(unused_addresses[index], 16'hFFFF);
        expect_register(unused_addresses[index], 16'h0000, "interface 3");
-@@ -1896,11 +2175,12 @@
+@@ -1896,11 +2271,12 @@
      load_time(32'hFFFF_FFD0);
      wait_cycles(400);
  
@@ -867,7 +984,7 @@
      wait_cycles(300);
      ring_write(7'h00, 16'h000F);
      ring_write(7'h04, 16'd640);
-@@ -1964,7 +2244,8 @@
+@@ -1964,7 +2340,8 @@
    initial begin
      @(run_start);
      case (test_name)
@@ -877,7 +994,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2043,5 +2324,13 @@
+@@ -2043,5 +2420,13 @@
        finish_run();
      end
    end

@@ -85,25 +85,32 @@
          apply_cycle = cycle + 1 + THR_LAG;
 --- a/tb/ptf_tb.sv
 +++ b/tb/ptf_tb.sv
-@@ -160,6 +160,8 @@
+@@ -160,6 +160,13 @@
    int          series_spacing = 0;
    int          series_length = 0;
    bit          stream_on = 0;
 +  bit          hot_group_on = 0;
++  int          hot_group_bank = 0;
++  int          hot_group_hits = 2;
++  int          hot_quiet_from = -1;
++  int          hot_quiet_to = -1;
++  int          write_landed = -1;
 +  bit          sweep_on = 0;
+   bit          capture_armed = 0;
+   int          capture_cycle = -1;
  
-   // Workload measurement
-   bit          measure_on = 0;
-@@ -301,6 +303,19 @@
+@@ -303,6 +310,21 @@
                     cell_at((offset % series_spacing) % 16, bank + 4 * ((offset / series_spacing) % 3)),
                     ts_of(bench_cycle) + 16'(bank));
  
-+    // NW group 5 hot, each cell hit once in every 8 cycles
-+    if (hot_group_on)
-+      for (int lane = 0; lane < 2; lane++) begin
++    // Group 5 hot, each cell hit once in every 8 cycles at two hits a cycle
++    // or every 4 at four, and quiet in the count cycles given
++    if (hot_group_on && !(model.cycle >= hot_quiet_from && model.cycle <= hot_quiet_to))
++      for (int lane = 0; lane < hot_group_hits; lane++) begin
 +        int member;
-+        member = (2 * bench_cycle + lane) % 16;
-+        drive_lane(lane_taken, 0, lane, cell_at(4 + member / 4, 4 + member % 4), ts_of(bench_cycle) + 16'(lane));
++        member = (hot_group_hits * bench_cycle + lane) % 16;
++        drive_lane(lane_taken, hot_group_bank, lane, cell_at(4 + member / 4, 4 + member % 4),
++                   ts_of(bench_cycle) + 16'(lane));
 +      end
 +
 +    // Every NW cell hit once in every 64 cycles
@@ -114,26 +121,36 @@
      // One photon a cycle, each bank in turn
      if (stream_on)
        drive_lane(lane_taken, bench_cycle % 4, 0, cell_at(8 + (bench_cycle / 4) % 4, 8 + (bench_cycle / 16) % 4),
-@@ -2112,6 +2127,140 @@
+@@ -823,6 +845,8 @@
+         echo_next.check_data = !status_address(address);
+         echo_next.capture = ring_frame;
+       end
++      if (ring_current.write && ring_frame == 2 && ring_accepting)
++        write_landed = model.cycle;
+       if (ring_current.write && ring_frame == 2 && ring_accepting && address == 7'h00 &&
+           ring_current.data[8] != ring_image[0][8] && core_state == CORE_ACTIVE)
+         declare_spare(ring_current.data[8], CROSSING_CYCLES);
+@@ -2208,6 +2232,266 @@
    endtask
  
    // ------------------------------------------------------------------------
 +  // Threshold without masked groups
 +  // ------------------------------------------------------------------------
 +
-+  // True when a model event holds a photon of bank 0 with this timestamp
-+  function automatic bit probe_opened(bit [15:0] ts);
++  // True when a model event holds a photon of the bank with this timestamp
++  function automatic bit probe_opened(bit [15:0] ts, int bank = 0);
 +    foreach (model.events[index])
 +      foreach (model.events[index].photons[position])
-+        if (model.events[index].photons[position][25:24] == 0 && model.events[index].photons[position][15:0] == ts)
++        if (model.events[index].photons[position][25:24] == 2'(bank) &&
++            model.events[index].photons[position][15:0] == ts)
 +          return 1;
 +    return 0;
 +  endfunction
 +
-+  // Four NW cells of a 2 x 2 square in one cycle, so that each sums 4
-+  function automatic void square(int offset, int row, int column, bit [15:0] ts);
++  // Four cells of a 2 x 2 square in one cycle, so that each sums 4
++  function automatic void square(int offset, int row, int column, bit [15:0] ts, int bank = 0);
 +    for (int lane = 0; lane < 4; lane++)
-+      photon(offset, 0, lane, cell_at(row + lane / 2, column + lane % 2), ts + 16'(lane));
++      photon(offset, bank, lane, cell_at(row + lane / 2, column + lane % 2), ts + 16'(lane));
 +  endfunction
 +
 +  // Waits for count cycle phase of the block, and returns the offset of the
@@ -191,6 +208,122 @@
 +    separate(700);
 +  endtask
 +
++  // At four hits a cycle the group's average nears 511. It pauses from
++  // count cycle 128k + 60 to 128k + 129, and its mask clears in 128k + 124,
++  // so it was masked during block k and the threshold stays at 2. The mask
++  // of the block's last cycle alone would have let in its average of about
++  // 375, for a threshold above every sum of the bank.
++  task automatic paused_hot_group();
++    int        next_block;
++    int        block_start;
++    bit [15:0] ts;
++
++    hot_group_hits = 4;
++    wait_cycles(8 * BLOCK);
++    block_phase(0, next_block);
++    block_start = model.cycle;
++    hot_quiet_from = block_start + 60;
++    hot_quiet_to = block_start + 129;
++    block_phase(127, next_block);
++    if (model.mask[0][5] || !model.masked_in_block[0][5])
++      fail("bench", $sformatf("model mask %0d and block record %0d of the paused group at the block end, 0 and 1 planned",
++                              model.mask[0][5], model.masked_in_block[0][5]));
++    wait_cycles(2);
++    if (2 + ((32 * model.average[0][5]) >> 8) <= 27)
++      fail("bench", $sformatf("paused group's average %0d would not stop the bank", model.average[0][5]));
++    ts = ts_of(bench_cycle + 20) + 16'd30000;
++    square(20, 13, 13, ts);
++    square(BLOCK + 20, 13, 13, ts + 16'd200);
++    wait_cycles(20 + 56);
++    if (model.threshold[0] != 2)
++      fail("bench", $sformatf("model threshold %0d after the paused block, 2 planned", model.threshold[0]));
++    wait_cycles(BLOCK + OPEN_LATENCY);
++    if (!probe_opened(ts) || !probe_opened(ts + 16'd200))
++      fail("10.2.1", "square in a dark group opened no event after the hot group paused over a block end");
++    hot_group_hits = 2;
++    hot_quiet_from = -1;
++    hot_quiet_to = -1;
++  endtask
++
++  // NE group 5 starts at two hits a cycle in count cycle 128k + 60. It is
++  // not masked in block k, so its average of 68 gives a threshold of 36 at
++  // GAIN 128. It is masked in cycle 5 of block k + 1, before that threshold
++  // applies, so the threshold is back at 2 a block later. Two neighboring
++  // cells of NE group 3 sum 2 each, so they fail at 36 and pass at 2. Two
++  // hits leave the group's average at 1, which adds nothing to the
++  // threshold.
++  task automatic late_hot_group();
++    int        next_block;
++    bit [15:0] ts;
++
++    hot_setting(7'h01, 16'h8002);
++    hot_group_bank = 1;
++    block_phase(60, next_block);
++    hot_group_on = 1;
++    ts = ts_of(bench_cycle + next_block + 20) + 16'd30000;
++    for (int lane = 0; lane < 2; lane++) begin
++      photon(next_block + 20, 1, lane, cell_at(1, 12 + lane), ts + 16'(lane));
++      photon(next_block + BLOCK + 20, 1, lane, cell_at(1, 12 + lane), ts + 16'd200 + 16'(lane));
++    end
++    wait_cycles(next_block + 30);
++    if (model.threshold[1] != 36 || model.average[1][5] != 68)
++      fail("bench", $sformatf("model NE threshold %0d and average %0d a block after a late hot group, 36 and 68 planned",
++                              model.threshold[1], model.average[1][5]));
++    wait_cycles(BLOCK);
++    if (model.threshold[1] != 2)
++      fail("bench", $sformatf("model NE threshold %0d two blocks after a late hot group, 2 planned", model.threshold[1]));
++    wait_cycles(OPEN_LATENCY);
++    if (probe_opened(ts, 1))
++      fail("10.2.1", "pair opened an event at the threshold of 36 that the late hot group set");
++    if (!probe_opened(ts + 16'd200, 1))
++      fail("10.2.1", "pair opened no event once the late hot group had left the maximum");
++    hot_group_on = 0;
++    hot_group_bank = 0;
++  endtask
++
++  // SW group 5 starts at two hits a cycle in count cycle 128k + 100, so
++  // M(k) = AVG(k) = 28 and the threshold is 5 from 128(k + 1) + 8. The group
++  // is masked from 128(k + 1) + 45, and GAIN 64 lands after that. The
++  // threshold is then 2 + (64 * 28 >> 8) = 9 until M(k + 1) applies. Squares
++  // of sum 4 decided from 128(k + 1) + 60 to 128(k + 1) + 135 fail at 5 and
++  // at 9, and would pass at 2, the threshold of a maximum taken again over
++  // the unmasked groups.
++  task automatic gain_in_block();
++    int        next_block;
++    int        block_start;
++    bit [15:0] ts;
++    int        rows[6];
++    int        columns[6];
++
++    rows = '{1, 5, 9, 13, 13, 13};
++    columns = '{13, 13, 13, 1, 5, 9};
++    hot_setting(7'h01, 16'h2002);
++    hot_group_bank = 2;
++    block_phase(100, next_block);
++    hot_group_on = 1;
++    block_start = model.cycle + next_block - 1;
++    ts = ts_of(bench_cycle + next_block) + 16'd30000;
++    for (int index = 0; index < 6; index++)
++      square(next_block + 38 + 8 * index, rows[index], columns[index], ts + 16'(100 * index), 2);
++    wait_cycles(next_block + 10);
++    if (model.applied_max[2] != 28 || model.threshold[2] != 5)
++      fail("bench", $sformatf("model SW maximum %0d and threshold %0d, 28 and 5 planned", model.applied_max[2],
++                              model.threshold[2]));
++    write_landed = -1;
++    ring_write(7'h01, 16'h4002);
++    if (write_landed < block_start + 46 || write_landed > block_start + 80 || !model.masked_in_block[2][5])
++      fail("bench", $sformatf("GAIN landed in cycle %0d of the block, 46 to 80 planned with the hot group masked",
++                              write_landed - block_start));
++    wait_cycles(BLOCK);
++    for (int index = 0; index < 6; index++)
++      if (probe_opened(ts + 16'(100 * index), 2))
++        fail("10.2", $sformatf("square %0d opened an event after GAIN changed in a block with the hot group masked",
++                               index));
++    hot_group_on = 0;
++    hot_group_bank = 0;
++    settle_config();
++  endtask
++
 +  task automatic run_masked_max();
 +    bit [15:0] probe_ts;
 +
@@ -215,6 +348,7 @@
 +      fail("10.2", "square in a dark group opened no event beside the hot group");
 +    if (probe_opened(probe_ts + 16'd100))
 +      fail("10.2", "square in a neighbor of the hot group opened an event");
++    paused_hot_group();
 +
 +    // The hot group goes quiet. The masks clear once the window is empty,
 +    // and its average leaves the threshold as it halves.
@@ -224,6 +358,14 @@
 +    expect_thresholds(2, 2, 2, 2, "10.2");
 +    traffic_off();
 +    check_counters("hot group");
++
++    // A late hot group and a GAIN change inside a block
++    wait_cycles(2 * BLOCK);
++    late_hot_group();
++    wait_cycles(OPEN_LATENCY);
++    gain_in_block();
++    hot_setting(7'h01, 16'h2002);
++    check_counters("late hot group and GAIN in a block");
 +
 +    // Masks of the block's last count cycle
 +    hot_setting(7'h02, 16'd60);
@@ -255,7 +397,7 @@
    // Registers, time base and writes during traffic
    // ------------------------------------------------------------------------
  
-@@ -2245,7 +2394,7 @@
+@@ -2341,7 +2625,7 @@
      @(run_start);
      case (test_name)
        "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config",
@@ -264,7 +406,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2332,5 +2481,13 @@
+@@ -2428,5 +2712,13 @@
        finish_run();
      end
    end
