@@ -158,6 +158,66 @@ floorplan and the specification.
      - Planned size corrected, with what the estimate assumed that the design does not need (specification 8.4)
      - Synthesis reports of run final-3
 
+The rules of the two late changes (specification section 10) had a review
+of their own, against the requirements and the specification alone, before
+the bench and RTL patches were final. It gave the findings below. The test
+column names the revision's run (``+test=NAME``) and its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E-01
+     - ECO 2 with the mask of the block's last count cycle: a hot group (average 511) that pauses from count cycle 128k + 60 to 128k + 129 is unmasked at the block end, enters the maximum with 375, lifts the threshold to 48 above its largest sum of 27 and is never masked again, so the bank passes nothing. With GAIN 128 a group that starts at count cycle 60 locks the bank the same way
+     - serious
+     - The maximum leaves out every group masked in any count cycle of the block (a 16-bit record), and the one case the rule still leaves is written in 10.2.1
+     - ``masked_max`` (paused hot group, late hot group)
+   * - E-02
+     - The headline bound "no open within 32 batches of the previous open while SPARE is set" fails when SPARE reads clear after an open and set later (open at 100, SPARE set from 105, open at 110 allowed)
+     - minor
+     - The bound is stated as the detailed rule gives it, in the specification and the interface document
+     - ``holdoff`` (SPARE set after a clear batch)
+   * - E-03
+     - The batch that first reads a new SPARE cannot be seen at the ports, and one batch decides 32 batches of behaviour
+     - minor
+     - The batches around a capture may follow either value, as for W, N and CLOSE, and the bench accepts either
+     - ``holdoff`` (SPARE written in traffic), ``ring_reset``
+   * - E-04
+     - A GAIN change inside a block could be applied to a maximum recomputed from the current masks
+     - minor
+     - M(k) is fixed at the block end and held for the next block
+     - ``masked_max`` (GAIN inside a block)
+   * - E-05
+     - The inputs of the hold-off flag omitted the flag itself, so SPARE set again after a clear batch could restart a hold-off
+     - minor
+     - The flag's inputs include itself, and it is clear whenever SPARE reads clear
+     - ``holdoff`` (SPARE set after a clear batch)
+   * - E-06
+     - With CLOSE of 32 or more an event that fills before CLOSE does not run its full CLOSE batches
+     - minor
+     - Stated, with the batches left in the hold-off discarded
+     - ``holdoff`` (64 photons before CLOSE 40)
+   * - E-07
+     - The estimate of six flip-flops missed the status bit's registers in the top
+     - minor
+     - Two status registers in the top listed, eight flip-flops in all
+     - ``holdoff`` (TRIG_STATUS), top scan shift of eco1
+   * - E-08
+     - Worked numbers of 10.2.1 off (mask clearing cycle, dark average, corner sums, averages from block 4)
+     - minor
+     - Corrected
+     - Specification 10.2.1
+   * - E-09
+     - LIMIT 255 never masks, since RUN saturates at 255, and nothing said so
+     - minor
+     - Stated in section 3.5 for every revision
+     - eco1 ``filter`` (LIMIT 255 and 254)
+
 2 Status
 ========
 

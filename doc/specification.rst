@@ -446,8 +446,8 @@ over the top's goal. The run record runs/outline_2.rst compares the outline
 with the earlier one, whose bank kept the first outline's 114 to 86 and left
 21.7 um to the east strip.
 
-8.2 RTL freeze
---------------
+8.2 RTL and netlist freeze
+--------------------------
 
 The RTL is frozen at commit 5165980. A later RTL change needs a reason from
 a report, a review or a failing test. The table lists the changes made since.
@@ -461,6 +461,15 @@ Commit     Change and reason
            flip-flop of its own clock and nothing else", with 186 ring registers reset
            straight from the synchronizer's test bypass.
 ========== =============================================================================
+
+The netlists and routed databases are frozen at commit 78303a6, the base
+from which the late changes of section 10 start. Run final-3, a clean clone
+of a789b50 built and signed off with ``make signoff``, gave SIGNOFF PASS at
+every level (runs/final_build_3.rst). Commit 78303a6 joins the spare cells
+to the supply nets at global placement, and the partitions it builds have
+final DEF files identical to those of final-3, so final-3 stands for the
+frozen databases. ``make`` rebuilds them from the frozen scripts, and each
+late change is a script on them.
 
 8.3 Spare cells
 ---------------
