@@ -168,3 +168,4 @@ include scripts/signoff.mk
 include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/eco_layout.mk
