@@ -66,3 +66,9 @@ final-2,ptf_top,61f14f3,final,76.1,0.0,12.4,0,0,518.2,76.14,final_build_2.rst
 final-2,ptf_bank,61f14f3,signoff,36.5,0.0,12.9,0,0,4679.6,46.97,final_build_2.rst
 final-2,ptf_merge,61f14f3,signoff,36.7,0.0,9.7,0,0,3980.3,49.41,final_build_2.rst
 final-2,ptf_top,61f14f3,signoff,71.9,0.0,13.5,0,0,518.2,76.14,final_build_2.rst
+final-3,ptf_bank,a789b50,final,27.9,0.0,6.6,0,0,4698.3,46.71,final_build_3.rst
+final-3,ptf_merge,a789b50,final,28.6,0.0,10.0,0,0,3995.5,49.32,final_build_3.rst
+final-3,ptf_top,a789b50,final,72.5,0.0,11.8,0,0,530.4,78.54,final_build_3.rst
+final-3,ptf_bank,a789b50,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,final_build_3.rst
+final-3,ptf_merge,a789b50,signoff,30.6,0.0,9.9,0,0,3995.5,49.32,final_build_3.rst
+final-3,ptf_top,a789b50,signoff,68.7,0.0,11.5,0,0,530.4,78.54,final_build_3.rst

@@ -5,52 +5,52 @@ ptf_bank,bench_idle_end_ns,6319
 ptf_bank,bench_idle_start_ns,985
 ptf_bank,bench_workload_end_ns,3888
 ptf_bank,bench_workload_start_ns,1754
-ptf_bank,cell_area_um2,4679.61
-ptf_bank,core_area_um2,13091.7
-ptf_bank,die_area_um2,13551.7
+ptf_bank,cell_area_um2,4698.3
+ptf_bank,core_area_um2,13204.1
+ptf_bank,die_area_um2,13435.1
 ptf_bank,excepted_endpoints,0
 ptf_bank,exceptions,2
-ptf_bank,hold_slack_ns,0.01291
+ptf_bank,hold_slack_ns,0.007599
 ptf_bank,period_ns,0.8889
-ptf_bank,power_mw,53.1257
-ptf_bank,setup_slack_ns,0.036467
+ptf_bank,power_mw,52.9367
+ptf_bank,setup_slack_ns,0.032475
 ptf_bank,synth_cells,23833
 ptf_bank,timed_endpoints,40548
-ptf_bank,wire_length_um,170822
+ptf_bank,wire_length_um,170780
 ptf_merge,bench_cycles,2400
 ptf_merge,bench_hits_per_cycle,16
 ptf_merge,bench_idle_end_ns,6319
 ptf_merge,bench_idle_start_ns,985
 ptf_merge,bench_workload_end_ns,3888
 ptf_merge,bench_workload_start_ns,1754
-ptf_merge,cell_area_um2,3980.31
-ptf_merge,core_area_um2,11029.5
-ptf_merge,die_area_um2,11519.3
+ptf_merge,cell_area_um2,3995.47
+ptf_merge,core_area_um2,11075.7
+ptf_merge,die_area_um2,11558.3
 ptf_merge,excepted_endpoints,0
 ptf_merge,exceptions,2
-ptf_merge,hold_slack_ns,0.009651
+ptf_merge,hold_slack_ns,0.009905
 ptf_merge,period_ns,0.8889
-ptf_merge,power_mw,17.3078
-ptf_merge,setup_slack_ns,0.036701
+ptf_merge,power_mw,17.3063
+ptf_merge,setup_slack_ns,0.030592
 ptf_merge,synth_cells,19910
 ptf_merge,timed_endpoints,35364
-ptf_merge,wire_length_um,158565
+ptf_merge,wire_length_um,156529
 ptf_top,bench_cycles,2400
 ptf_top,bench_hits_per_cycle,16
 ptf_top,bench_idle_end_ns,6319
 ptf_top,bench_idle_start_ns,985
 ptf_top,bench_workload_end_ns,3888
 ptf_top,bench_workload_start_ns,1754
-ptf_top,cell_area_um2,518.232
-ptf_top,core_area_um2,87272.5
-ptf_top,die_area_um2,88487.9
+ptf_top,cell_area_um2,530.391
+ptf_top,core_area_um2,84073.8
+ptf_top,die_area_um2,85266.8
 ptf_top,excepted_endpoints,1090
 ptf_top,exceptions,10
-ptf_top,hold_slack_ns,0.013529
+ptf_top,hold_slack_ns,0.011494
 ptf_top,max_delays_ns,0.8889
 ptf_top,period_ns,0.8889
-ptf_top,power_mw,231.16
-ptf_top,setup_slack_ns,0.07186
+ptf_top,power_mw,230.484
+ptf_top,setup_slack_ns,0.068738
 ptf_top,synth_cells,2196
 ptf_top,timed_endpoints,7775
-ptf_top,wire_length_um,110208
+ptf_top,wire_length_um,111541

@@ -141,8 +141,8 @@ load_ff   = 4
 [frozen]
 start  = "build/ptf_merge/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the hold-off flip-flops of ECO 1 join existing leaves of the free clock beside the trigger state"
+except = ["u_trigger.holdoff*", "spare_trigger_18", "spare_trigger_19", "trig_count*"]
+reason = "the six hold-off flip-flops of ECO 1 join existing leaves of the free clock beside the trigger state, two of them the spare flip-flops spare_trigger_18 and 19, and trig_count[0] to [2] take the names that the revision's synthesis gives them"
 
 [[goal]]
 figure = "cells_moved"
