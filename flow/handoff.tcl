@@ -8,7 +8,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set work_dir    $::env(HANDOFF_WORK)
 set step        $::env(HANDOFF_STEP)
 set sdc_file    $::env(SDC_FILE)
-set partitions  {ptf_bank ptf_merge}
+set view_dirs   $::env(HANDOFF_VIEWS)
 
 source $flow_dir/lib/platform.tcl
 
@@ -19,8 +19,10 @@ source $flow_dir/lib/platform.tcl
 foreach file [lef_files $place_flavours] {
     read_lef $file
 }
-foreach partition $partitions {
-    read_lef [file join [file dirname $build_dir] $partition views $partition.lef]
+# A revision's partitions need not lie beside its top, so each view
+# folder is named.
+dict for {partition folder} $view_dirs {
+    read_lef $folder/$partition.lef
 }
 
 # --------------------------------------------------------------------------
@@ -45,8 +47,8 @@ set corner $step
 foreach file [concat [liberty_files $corner $place_flavours] [macro_liberty_files]] {
     read_liberty $file
 }
-foreach partition $partitions {
-    read_liberty [file join [file dirname $build_dir] $partition views ${partition}_$corner.lib]
+dict for {partition folder} $view_dirs {
+    read_liberty $folder/${partition}_$corner.lib
 }
 
 read_db $build_dir/final.odb
