@@ -20,7 +20,8 @@ ring registers and event link format are given in the interface document
 =======
 
 The views below are built by ``make`` from a clean checkout. Paths are under
-``build/``.
+``build/`` and are those of the base build. Each revision takes its levels
+from the folders given in section 6.
 
 =================== =============================================== ===============================
 View                File                                            Note
@@ -80,19 +81,62 @@ register that the core reset sets, so each ``scan_out`` is known after reset.
 6 Revisions
 ===========
 
-Two functional revisions follow the base design as scripts on its routed
-databases (specification, section 10). The spare configuration bit
-CTRL.SPARE and the merge status output ``sts_spare`` are their hooks, and the
-clock tree and power grid stay as delivered.
+The block ships in three builds: the base design and the functional
+revisions eco1 and eco2 (specification, section 10). Each revision is a
+script on the routed databases of the build before it, so the clock tree,
+power grid, outline, pins and pin order are those of the base, and one
+floorplan and grid above the block serve all three. The table gives the
+folder under ``build/`` from which each build takes each level.
+
+========== ==================== ==================== ====================
+Build      ``ptf_bank``         ``ptf_merge``        ``ptf_top``
+========== ==================== ==================== ====================
+base       ``ptf_bank/``        ``ptf_merge/``       ``ptf_top/``
+eco1       ``ptf_bank/``        ``eco1/ptf_merge/``  ``eco1/ptf_top/``
+eco2       ``eco2/ptf_bank/``   ``eco1/ptf_merge/``  ``eco2/ptf_top/``
+========== ==================== ==================== ====================
+
+The eco2 top contains the logic of the eco1 top, read with the eco2 bank
+views, and all four bank instances are the eco2 bank. The patched RTL of a
+revision lies in ``build/eco1/src/`` or ``build/eco2/src/``.
+
+No revision adds, removes or moves a port. The differences at the
+registers are listed below, with the section of the specification that
+gives each rule. The registers themselves are given in the interface
+document, section 3.
+
+=========================== ========================== ========================== ==========================
+Item                        base                       eco1                       eco2
+=========================== ========================== ========================== ==========================
+TRIG_STATUS (0x18)          Unused address, reads 0    HOLDOFF in bit 0, set      As eco1
+                                                       while a batch is in a
+                                                       hold-off (section 10.1)
+CTRL.SPARE (bit 8)          Stored and read back,      Enables the hold-off of    As eco1
+                            no effect                  32 batches after an open
+                                                       (section 10.1)
+Threshold maximum           Over all 16 groups         As base                    Over the groups masked in
+(THR_NORTH, THR_SOUTH)      (section 3.4)                                         no count cycle of the
+                                                                                  block, or over all 16
+                                                                                  when every group was
+                                                                                  masked (section 10.2)
+=========================== ========================== ========================== ==========================
+
+With CTRL.SPARE clear, eco1 behaves as the base at every port, since a batch
+that reads SPARE clear is in no hold-off. The eco2 threshold rule has no
+enable. TRIG_STATUS reads a snapshot that can be 1 us old while a hold-off
+lasts at most 32 cycles, so the share of reads that find HOLDOFF set gives
+the share of time spent in hold-offs, and a single read says little.
 
 7 Hand-off files
 ================
 
-``make handoff`` writes the views of the routed top to ``build/handoff/``.
-Each timing model is written in a session with only its own corner loaded,
-from the functional SDC without its ``set_driving_cell`` lines, and the
-partitions inside it are timed by their own views. The files are listed
-below.
+The integrator receives ``ptf_top`` of each build as one hard block whose GDS
+contains the partitions. ``make handoff`` writes the views of the three
+routed tops to ``build/handoff/base/``, ``build/handoff/eco1/`` and
+``build/handoff/eco2/``, with the same file names in each. Each timing model
+is written in a session with only its own corner loaded, from the functional
+SDC without its ``set_driving_cell`` lines, and the partitions inside it are
+timed by the views of its own build. The files of a folder are listed below.
 
 ======================================= =============================================
 File                                    Content
@@ -111,17 +155,53 @@ File                                    Content
 ======================================= =============================================
 
 In the netlist the partitions are instances of ``ptf_bank`` and
-``ptf_merge``, whose netlists, abstracts and models lie in their own view
-folders. ``ptf_top.sdc`` sources the helper by its installed path
-(``/opt/signoff/sdc.tcl``), so that line must point at the copy where the
-sign-off command is not installed. The abstract blocks every layer up to M7
-over the whole die, and the integrator connects to the straps from M8.
+``ptf_merge``, whose netlists, abstracts and models lie in the view folders
+of the build's levels (section 6). ``ptf_top.sdc`` sources the helper by its
+installed path (``/opt/signoff/sdc.tcl``), so that line must point at the
+copy where the sign-off command is not installed. The abstract blocks every
+layer up to M7 over the whole die, and the integrator connects to the straps
+from M8. The revisions keep the pins, the outline and the grid, so the
+abstract is the same in every build.
 
-The target fails unless every file is present and not empty, the pins of the
-abstract and of each model equal the 563 port bits of ``rtl/top/ptf_top.sv``,
-the abstract carries both supply pins on M7, and every file that an SDC
-sources lies beside it. ``make handoff-as-built`` takes the routed databases
-as they stand and redoes no stage, even one whose inputs have changed since
-it ran. ``make handoff-bad-input`` runs the check on a copy without the FF
-model and the helper, and with ``evt_ready`` taken out of the abstract, and
-passes only when each fault is reported.
+Each folder is held by the hand-off check, and each level by its sign-off
+configuration and the project's own checks at the build's top. The table
+lists the checks of each build.
+
+======= ================ ===================================== ================================ ===============
+Build   Hand-off check   Ports compared with                   Sign-off configurations          Own checks
+======= ================ ===================================== ================================ ===============
+base    ``handoff-base`` ``rtl/top/ptf_top.sv``                ``signoff/ptf_bank.toml``,       ``own-checks``
+                                                               ``ptf_merge.toml``,
+                                                               ``ptf_top.toml``
+eco1    ``handoff-eco1`` ``build/eco1/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank.toml``,       ``eco1-checks``
+                                                               ``ptf_merge_eco1.toml``,
+                                                               ``ptf_top_eco1.toml``
+eco2    ``handoff-eco2`` ``build/eco2/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_eco2.toml``,  ``eco2-checks``
+                                                               ``ptf_merge_eco1.toml``,
+                                                               ``ptf_top_eco2.toml``
+======= ================ ===================================== ================================ ===============
+
+A hand-off check fails unless every file is present and not empty, the pins
+of the abstract and of each model equal the port bits of the build's own RTL
+top (563 in each build), the abstract carries both supply pins on M7, and
+every file that an SDC sources lies beside it. ``make handoff`` passes only
+when the checks of all three builds pass, and ``make -k handoff`` gives the
+verdict of each build in one call. ``make handoff-as-built`` takes the
+routed databases as they stand and redoes no stage, even one whose inputs
+have changed since it ran. ``make handoff-bad-input`` runs the check of each
+build on a copy of its folder without the FF model and the helper, and with
+``evt_ready`` taken out of the abstract, and passes only when each fault is
+reported for every build.
+
+The sign-off verdicts of the base are given in the README. The revisions'
+verdicts will come from the first ``make signoff`` run that builds them,
+which signs the revision configurations after the base levels.
+
+8 Release notes
+===============
+
+The release contains the base build and the revisions eco1 and eco2. eco1
+changes the merge and the top and adds the hold-off after an open, enabled
+by CTRL.SPARE and read back in TRIG_STATUS.HOLDOFF. eco2 contains eco1 and
+changes the bank, whose threshold maximum leaves out the masked groups. No
+port changes in either revision.

@@ -152,7 +152,7 @@ addresses return 0.
 Address Name           Bits    Reset   Function
 ======= ============== ======= ======= ============================================
 0x00    CTRL           3:0     0xF     Bank enable, bit 0 NW, 1 NE, 2 SW, 3 SE
-0x00    CTRL           8       0       SPARE, hold-off after an open from eco1
+0x00    CTRL           8       0       SPARE, hold-off after an open, eco1 on
 0x01    THRESHOLD      5:0     2       OFFSET
 0x01    THRESHOLD      15:8    32      GAIN
 0x02    MASK           7:0     72      LIMIT in cycles, 0 turns masking off
@@ -169,7 +169,7 @@ Address Name           Bits    Reset   Function
 0x15    MASK_NE        15:0    0       Group mask in use, NE
 0x16    MASK_SW        15:0    0       Group mask in use, SW
 0x17    MASK_SE        15:0    0       Group mask in use, SE
-0x18    TRIG_STATUS    0       0       HOLDOFF, hold-off running, from eco1
+0x18    TRIG_STATUS    0       0       HOLDOFF, batch in a hold-off, eco1 on
 ======= ============== ======= ======= ============================================
 
 N of 0 acts as 1, and N above 8 acts as 8. CLOSE of 0 acts as 1.
@@ -180,11 +180,11 @@ can be up to 1 us old.
 CTRL.SPARE drives ``u_merge.cfg_spare``. In the base revision it has no
 effect, and 0x18 is an unused address. From eco1 on, no event opens within 32
 batches of an open after which SPARE has read set in every batch
-(specification, section 10.1), and the trigger reads SPARE in count cycle ``c + 78`` for batch ``c``.
-TRIG_STATUS is then a status register. HOLDOFF is ``u_merge.sts_spare`` as
-the last snapshot found it, and bits 15:1 read 0. ``u_merge.sts_spare`` is
-high in count cycle ``c + 79`` exactly when batch ``c`` is in a hold-off, and
-low while the merge is in reset.
+(specification, section 10.1), and the trigger reads SPARE in count cycle
+``c + 78`` for batch ``c``. TRIG_STATUS is then a status register. HOLDOFF
+is ``u_merge.sts_spare`` as the last snapshot found it, and bits 15:1 read 0.
+``u_merge.sts_spare`` is high in count cycle ``c + 79`` exactly when batch
+``c`` is in a hold-off, and low while the merge is in reset.
 
 4 Ring frames
 =============
