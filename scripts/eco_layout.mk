@@ -90,7 +90,7 @@ $$($(1)_$(2)_dir)/final.odb $$($(1)_$(2)_dir)/final.def $$($(1)_$(2)_dir)/final.
 # Routed netlist against the revision's RTL
 $(1)-$(2)-layout-equiv: $$($(1)_$(2)_dir)/final.v
 ifeq ($(2),ptf_top)
-	$$(call run_equiv_top,$$<,$$($(1)_$(2)_dir)/layout_equiv,$$($(1)_$(2)_rtl),$(eco_top_views))
+	$$(call run_equiv_top,$$<,$$($(1)_$(2)_dir)/layout_equiv,$$($(1)_$(2)_rtl),$(abspath $(call eco_blocks,$(1),$(2))))
 else
 	$$(call run_equiv,$(2),$$<,$$($(1)_$(2)_dir)/layout_equiv,$$($(1)_$(2)_rtl))
 endif

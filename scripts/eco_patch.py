@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import hashlib
+import os
 import random
 import re
 import sys
@@ -1526,6 +1527,12 @@ def check_interfaces(base, new, spare):
 
 
 def main():
+    # Set order steers the choice among equal rewirings, so the hash seed is
+    # fixed and the patch comes out the same on every call
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.environ["PYTHONHASHSEED"] = "0"
+        os.execv(sys.executable, [sys.executable] + sys.argv)
+
     parser = argparse.ArgumentParser(description="Patch of a routed netlist towards a new synthesis")
     parser.add_argument("--base", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="synthesis of the changed RTL")

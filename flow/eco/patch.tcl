@@ -115,14 +115,15 @@ proc eco_remove {name} {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             eco_touch $net
-            lappend nets $net
+            lappend nets [$net getName]
         }
     }
     lappend ::eco_removed [list $name [[$inst getMaster] getName]]
     odb::dbInst_destroy $inst
-    foreach net $nets {
+    foreach net_name [lsort -unique $nets] {
+        set net [[ord::get_db_block] findNet $net_name]
         if {[$net getITermCount] + [$net getBTermCount] == 0} {
-            dict unset ::eco_touched [$net getName]
+            dict unset ::eco_touched $net_name
             odb::dbNet_destroy $net
         }
     }
@@ -154,6 +155,7 @@ proc eco_is_new {inst} {
 # neighbours. Nets of many pins are left out, since they say little about
 # the place and would pull a cell towards the middle of the block.
 proc eco_place_new {movable} {
+    if {![llength $movable]} return
     set links [dict create]
     set xs {}
     set ys {}
