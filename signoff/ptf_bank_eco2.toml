@@ -148,8 +148,8 @@ load_ff   = 4
 [frozen]
 start  = "build/ptf_bank/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the block mask record and the all-masked register of ECO 2 join existing leaves of the threshold clock"
+except = ["u_threshold.masked_in_block_q*", "u_threshold.all_masked_q*", "spare_threshold_18", "spare_threshold_19"]
+reason = "the 17 flip-flops of ECO 2, the block mask record and the all-masked register, join existing leaves of the core clock beside the threshold logic, two of them the spare flip-flops spare_threshold_18 and 19"
 
 [[goal]]
 figure = "cells_moved"
