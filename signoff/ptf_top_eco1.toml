@@ -175,8 +175,8 @@ load_ff   = 4
 [frozen]
 start  = "build/ptf_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the hold-off status bit of ECO 1 adds one status register on each side of the status crossing, on existing clk and ring_clk leaves"
+except = ["u_status_crossing.shadow[120]*", "u_status_crossing.ring_status[120]*"]
+reason = "the HOLDOFF status bit of ECO 1 adds one status register on each side of the status crossing, on existing clk and ring_clk leaves"
 
 [[goal]]
 figure = "cells_moved"

@@ -173,10 +173,10 @@ load_ff   = 4
 # The change is a script on the routed database below, which keeps the
 # clock tree, the ports, the pins and the outline.
 [frozen]
-start  = "build/eco1/ptf_top/final.def"
+start  = "build/ptf_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "eco2 changes no top logic, and the top of eco1 is read with the new bank views"
+except = ["u_status_crossing.shadow[120]*", "u_status_crossing.ring_status[120]*"]
+reason = "the HOLDOFF status bit of ECO 1 adds one status register on each side of the status crossing, on existing clk and ring_clk leaves, and eco2 changes no top logic, so its top is that of eco1 read with the new bank views"
 
 [[goal]]
 figure = "cells_moved"
