@@ -14,7 +14,6 @@ source $::env(ECO_SETTINGS)
 
 set base_dir $::env(ECO_BASE)
 file mkdir $build_dir/reports
-file delete $build_dir/reports/eco_base.figures $build_dir/reports/eco_place.figures
 load_stage $base_dir/final.odb
 if {$level eq "ptf_top" && [info exists ::env(TOP_PNR_HOOK)]} {
     source $::env(TOP_PNR_HOOK)

@@ -663,8 +663,6 @@ class Patch:
         self.only = {}
         self.terms = {}
         self.levels = {}
-        self.rules = defaultdict(list)
-        self.rewired_nets = set()
         self.base_registers = set(base.registers)
 
     # Names ----------------------------------------------------------------
@@ -1108,7 +1106,6 @@ class Patch:
         self.forbidden = set()
         self.apply(loads, source)
         self.rewired.append((target, label, len(loads)))
-        self.rewired_nets.add(target)
         return self.mismatches()
 
     # Resubstitution at an existing net -----------------------------------------
@@ -1130,16 +1127,10 @@ class Patch:
         for target in targets:
             if not failing:
                 break
-            if target in self.rewired_nets:
-                continue
             loads = self.movable_loads(target, failing)
             if not loads:
                 continue
             seeds = [instance for instance, _ in loads]
-            stem = self.stem(target)
-            if stem in self.rules:
-                failing = self.follow_rule(target, stem, loads, seeds, failing)
-                continue
             low = self.evaluate_cone(seeds, {load: 0 for load in loads})
             high = self.evaluate_cone(seeds, {load: ALL for load in loads})
             allowed_low = ALL
@@ -1174,60 +1165,17 @@ class Patch:
             if best is None:
                 continue
             _, form, terms, result = best
-            failing = self.try_rewire(target, result, self.builder(target, form, terms), failing,
-                                      f"{form.lower()} {terms}", True)
-            if stem is not None and form != "COPY":
-                self.rules[stem].append((form, terms))
+            def build(form=form, terms=terms, target=target):
+                source = self.term(terms)
+                if form == "COPY":
+                    return source
+                output = self.name("net")
+                master = "OR2x2_ASAP7_75t_R" if form == "OR" else "AND2x2_ASAP7_75t_R"
+                self.add_cell(master, {"A": target, "B": source, "Y": output})
+                return output
+
+            failing = self.try_rewire(target, result, build, failing, f"{form.lower()} {terms}", True)
         return failing
-
-    def builder(self, target, form, terms):
-        def build():
-            source = self.term(terms)
-            if form == "COPY":
-                return source
-            output = self.name("net")
-            master = "OR2x2_ASAP7_75t_R" if form == "OR" else "AND2x2_ASAP7_75t_R"
-            self.add_cell(master, {"A": target, "B": source, "Y": output})
-            return output
-        return build
-
-    def stem(self, net):
-        """Bus of the register that a net comes from, directly or through one
-        inverter or buffer, or None"""
-        way = "register"
-        driver = self.base.driver.get(net)
-        if driver is not None and self.base.kind(driver[0]) == "logic":
-            cell = self.base.masters[driver[0]]
-            if len(cell.inputs) != 1 or not re.match(r"^(INV|BUF)", cell.name):
-                return None
-            way = cell.name[:3]
-            driver = self.base.driver.get(self.base.pins[driver[0]].get(next(iter(cell.inputs))))
-        if driver is None or self.base.kind(driver[0]) != "register":
-            return None
-        bus = re.sub(r"\\\[[0-9]+\\\]$", "", register_key(driver[0]))
-        return f"{way}:{bus}"
-
-    def follow_rule(self, target, stem, loads, seeds, failing):
-        """Bits of a register bus take the form that another bit of the same
-        bus took, where it makes no passing value fail. The low bits of a
-        compared bus change few values, which alone would not show it."""
-        current = self.base_sim.value(target)
-        best = None
-        for form, terms in self.rules[stem]:
-            word = ALL
-            for net, inverted in terms:
-                word &= self.new_sim.values[net] ^ (ALL if inverted else 0)
-            result = (current | word) if form == "OR" else current & word
-            score = self.score(self.evaluate_cone(seeds, {load: result for load in loads}))
-            if score is None or score[1] > 0:
-                continue
-            if best is None or score[0] > best[0]:
-                best = (score[0], form, terms, result)
-        if best is None:
-            return failing
-        _, form, terms, result = best
-        return self.try_rewire(target, result, self.builder(target, form, terms), failing,
-                               f"{form.lower()} {terms} as its bus", True)
 
     def point_net(self, point):
         return self.net_of_point.get(point)
