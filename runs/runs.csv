@@ -72,3 +72,8 @@ final-3,ptf_top,a789b50,final,72.5,0.0,11.8,0,0,530.4,78.54,final_build_3.rst
 final-3,ptf_bank,a789b50,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,final_build_3.rst
 final-3,ptf_merge,a789b50,signoff,30.6,0.0,9.9,0,0,3995.5,49.32,final_build_3.rst
 final-3,ptf_top,a789b50,signoff,68.7,0.0,11.5,0,0,530.4,78.54,final_build_3.rst
+eco1-1,ptf_merge,0c6139a,eco_final,28.6,0.0,10.0,0,0,3998.1,49.35,eco1_round.rst
+eco1-1,ptf_top,0c6139a,eco_final,66.9,0.0,11.8,0,0,531.9,78.54,eco1_round.rst
+eco2-1,ptf_bank,0c6139a,eco_final,27.8,0.0,6.6,0,0,4738.8,47.02,eco2_round.rst
+rev-1,ptf_merge_eco1,d792f41,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,eco1_round.rst
+rev-1,ptf_bank_eco2,d792f41,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,eco2_round.rst
