@@ -193,15 +193,32 @@ build on a copy of its folder without the FF model and the helper, and with
 ``evt_ready`` taken out of the abstract, and passes only when each fault is
 reported for every build.
 
-The sign-off verdicts of the base are given in the README. The revisions'
-verdicts will come from the first ``make signoff`` run that builds them,
-which signs the revision configurations after the base levels.
+The sign-off verdicts of every configuration are given in the README, from
+run final-3 (base) and run rev-1 (revisions).
 
 8 Release notes
 ===============
 
-The release contains the base build and the revisions eco1 and eco2. eco1
-changes the merge and the top and adds the hold-off after an open, enabled
-by CTRL.SPARE and read back in TRIG_STATUS.HOLDOFF. eco2 contains eco1 and
-changes the bank, whose threshold maximum leaves out the masked groups. No
-port changes in either revision.
+Release 1.0 contains the base build and the revisions eco1 and eco2, each
+signed off at every level. The table lists what each build brings.
+
+========== ========================================================================
+Build      Content
+========== ========================================================================
+base       Dark-count filter and first-photon trigger as specified in sections 1
+           to 9 of the specification, closed at 1.125 GHz at the outline of
+           section 8.1, with spare cells beside the threshold logic and the
+           trigger state. Signed off in run final-3
+eco1       Hold-off of 32 batches after an open while CTRL.SPARE is set, read back
+           in TRIG_STATUS.HOLDOFF (specification 10.1). Merge and top changed by
+           ECO stages on the routed databases. Signed off in run rev-1
+eco2       eco1 and masked groups out of the threshold maximum (specification
+           10.2). Bank changed by an ECO stage, top re-signed with the new bank
+           views. Signed off in run rev-1
+========== ========================================================================
+
+No port changes in either revision, and the abstract is the same in every
+build. With CTRL.SPARE clear, eco1 behaves as the base at every port. The
+revision eco2 changes the bank's threshold in every case where a group was
+masked during a block, and has no enable. Power and IR drop of every build
+rest on the typical-only SRAM views and are estimates.

@@ -765,6 +765,38 @@ cleared at each block start, a mask term in each average compare, and a
 16-input test for all masked with its own register, about 140 gates and 17
 flip-flops in each bank.
 
+10.3 Implementation
+-------------------
+
+Each change is an ECO stage on the routed databases of the netlist freeze
+(section 8.2). A netlist comparison finds the register inputs whose
+function the revision's synthesis changed, rewires a base net through one
+new gate where that suffices, copies the rest from the synthesis, and
+removes the gates left without load. The new cells are placed with every
+base cell locked, and the touched nets are routed again. The table gives
+the changes as the sign-off command's frozen check counts them in run
+rev-1, with the slack of the path that each change touches.
+
+============ ======= ======= ======= ====================== ======================
+Level        Added   Removed Moved   Path                   Setup at SS, base to
+                                                            revision
+============ ======= ======= ======= ====================== ======================
+ptf_merge    26      13      0       E6 loop (state to      152.9 to 132.7 ps
+(eco1)                               ``first_time``)
+ptf_top      17      6       0       (status bit only)      72.5 to 66.9 ps, worst
+(eco1)                                                      path of the top
+ptf_bank     611     243     0       ``average_q`` to       42.2 to 71.2 ps
+(eco2)                               ``quarter_q``
+============ ======= ======= ======= ====================== ======================
+
+In the merge the restart out of ``IDLE`` moves from one base gate to a new
+gate with the hold-off input, so the loop gains one gate input, and the
+flag and its counter take two of the spare flip-flops of section 8.3. In
+the bank, synthesis folds the mask term into the first compare gates, so
+the comparison copies parts of the compare tree and the change is about
+four times the estimate of 140 gates. Two spare flip-flops serve the record
+there. runs/eco1_round.rst and runs/eco2_round.rst give the rounds.
+
 11 Test plan
 ============
 

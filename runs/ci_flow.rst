@@ -142,7 +142,26 @@ that global placement adds after the supply pins have been connected::
    check_flow: 1 failed
 
 CI does not pass at that commit until the spare cells get their supply
-connection. The new order was not timed on an idle machine.
+connection. Commit 78303a6 connects them.
+
+A clean clone of 99e1f18, with the spare cells connected, passed ``.ci/run``
+with an empty HOME in 1,281 s (21.4 minutes), beside two whole sign-off runs
+of the revision tops and the revisions' own checks (load 21.4 at the start,
+12.9 at the end). The steps took the times below.
+
+=========================================== ==========
+Step                                        Time (s)
+=========================================== ==========
+Top function check (bench, coverage,        1,272
+mutants)
+Bank function check, flow, early check      235, 147, 739
+Merge function check, flow, early check     229, 76, 886
+Views and the top's early check             23, 67
+=========================================== ==========
+
+The top's function check binds, as in the runs above, and the aim of 20
+minutes is missed by 1.4 minutes under this load. The new order was not
+timed on an idle machine.
 
 5 Not covered
 =============
