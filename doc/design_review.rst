@@ -241,7 +241,8 @@ covered by the runs below.
      - runs/ptf_merge_signoff.txt
    * - DR-11
      - The sort stages meet setup at SS after placement and routing, with
-       the merge's worst setup slack 36.7 ps in its whole sign-off run
+       the merge's worst setup slack 30.6 ps in its whole sign-off run of
+       final-3
      - runs/placement.rst, runs/ptf_merge_signoff.txt
    * - DR-12
      - The edge-count ports are 33 x COUNT_W a bank in the RTL and the
@@ -252,3 +253,16 @@ covered by the runs below.
        from the partitions, with the derivation in the run records
      - runs/first_synthesis.rst, runs/flow_fixes.rst,
        runs/ptf_top_floorplan.rst
+   * - C-01
+     - The die is 369.360 x 230.850 um (85,267 um2), the east strip 10.16 um,
+       and every level signed off at that outline
+     - runs/outline_2.rst, runs/final_build_3.rst
+   * - C-02
+     - Twenty spare cells stand in each partition's routed netlist, and ECO 1
+       and ECO 2 took two spare flip-flops each
+     - runs/outline_2.rst, runs/eco1_round.rst, runs/eco2_round.rst
+   * - E-01 to E-09
+     - The revision runs ``holdoff``, ``masked_max`` and ``filter`` pass in the
+       sign-off command's bench check of ``ptf_merge_eco1`` and
+       ``ptf_bank_eco2`` in run rev-1, and in their gate-level runs
+     - runs/ptf_merge_eco1_signoff.txt, runs/ptf_bank_eco2_signoff.txt
