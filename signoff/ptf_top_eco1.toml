@@ -34,12 +34,14 @@ sdc  = ["constraints/ptf_top/capture.sdc"]
 name = "ptf_bank"
 lef  = "build/ptf_bank/views/ptf_bank.lef"
 gds  = "build/ptf_bank/final.gds"
+report = "build/signoff/ptf_bank/report.json"
 lib  = { slow = "build/ptf_bank/views/ptf_bank_SS.lib", typical = "build/ptf_bank/views/ptf_bank_TT.lib", fast = "build/ptf_bank/views/ptf_bank_FF.lib" }
 
 [[macro]]
 name = "ptf_merge"
 lef  = "build/eco1/ptf_merge/views/ptf_merge.lef"
 gds  = "build/eco1/ptf_merge/final.gds"
+report = "build/signoff/ptf_merge_eco1/report.json"
 lib  = { slow = "build/eco1/ptf_merge/views/ptf_merge_SS.lib", typical = "build/eco1/ptf_merge/views/ptf_merge_TT.lib", fast = "build/eco1/ptf_merge/views/ptf_merge_FF.lib" }
 
 # The kit's own model of the register file has the wrong ports
