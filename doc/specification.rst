@@ -783,7 +783,7 @@ Level        Added   Removed Moved   Path                   Setup at SS, base to
 ============ ======= ======= ======= ====================== ======================
 ptf_merge    26      13      0       E6 loop (state to      152.9 to 132.7 ps
 (eco1)                               ``first_time``)
-ptf_top      17      6       0       (status bit only)      72.5 to 66.9 ps, worst
+ptf_top      17      6       0       (status bit only)      68.7 to 69.3 ps, worst
 (eco1)                                                      path of the top
 ptf_bank     611     243     0       ``average_q`` to       42.2 to 71.2 ps
 (eco2)                               ``quarter_q``

@@ -77,3 +77,5 @@ eco1-1,ptf_top,0c6139a,eco_final,66.9,0.0,11.8,0,0,531.9,78.54,eco1_round.rst
 eco2-1,ptf_bank,0c6139a,eco_final,27.8,0.0,6.6,0,0,4738.8,47.02,eco2_round.rst
 rev-1,ptf_merge_eco1,d792f41,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,eco1_round.rst
 rev-1,ptf_bank_eco2,d792f41,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,eco2_round.rst
+rev-1,ptf_top_eco1,4203f43,signoff,69.3,0.0,11.5,0,0,531.9,78.54,revisions_signoff.rst
+rev-1,ptf_top_eco2,4203f43,signoff,69.3,0.0,11.5,0,0,531.9,78.54,revisions_signoff.rst

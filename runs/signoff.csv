@@ -17,6 +17,24 @@ ptf_bank,setup_slack_ns,0.032475
 ptf_bank,synth_cells,23833
 ptf_bank,timed_endpoints,40548
 ptf_bank,wire_length_um,170780
+ptf_bank_eco2,bench_cycles,2400
+ptf_bank_eco2,bench_hits_per_cycle,16
+ptf_bank_eco2,bench_idle_end_ns,6319
+ptf_bank_eco2,bench_idle_start_ns,985
+ptf_bank_eco2,bench_workload_end_ns,3888
+ptf_bank_eco2,bench_workload_start_ns,1754
+ptf_bank_eco2,cell_area_um2,4738.81
+ptf_bank_eco2,core_area_um2,13204.1
+ptf_bank_eco2,die_area_um2,13435.1
+ptf_bank_eco2,excepted_endpoints,0
+ptf_bank_eco2,exceptions,2
+ptf_bank_eco2,hold_slack_ns,0.00839
+ptf_bank_eco2,period_ns,0.8889
+ptf_bank_eco2,power_mw,52.9823
+ptf_bank_eco2,setup_slack_ns,0.032468
+ptf_bank_eco2,synth_cells,24101
+ptf_bank_eco2,timed_endpoints,40650
+ptf_bank_eco2,wire_length_um,175175
 ptf_merge,bench_cycles,2400
 ptf_merge,bench_hits_per_cycle,16
 ptf_merge,bench_idle_end_ns,6319
@@ -35,6 +53,24 @@ ptf_merge,setup_slack_ns,0.030592
 ptf_merge,synth_cells,19910
 ptf_merge,timed_endpoints,35364
 ptf_merge,wire_length_um,156529
+ptf_merge_eco1,bench_cycles,2400
+ptf_merge_eco1,bench_hits_per_cycle,16
+ptf_merge_eco1,bench_idle_end_ns,6319
+ptf_merge_eco1,bench_idle_start_ns,985
+ptf_merge_eco1,bench_workload_end_ns,3888
+ptf_merge_eco1,bench_workload_start_ns,1754
+ptf_merge_eco1,cell_area_um2,3998.07
+ptf_merge_eco1,core_area_um2,11075.7
+ptf_merge_eco1,die_area_um2,11558.3
+ptf_merge_eco1,excepted_endpoints,0
+ptf_merge_eco1,exceptions,2
+ptf_merge_eco1,hold_slack_ns,0.009292
+ptf_merge_eco1,period_ns,0.8889
+ptf_merge_eco1,power_mw,17.3137
+ptf_merge_eco1,setup_slack_ns,0.031265
+ptf_merge_eco1,synth_cells,20103
+ptf_merge_eco1,timed_endpoints,35403
+ptf_merge_eco1,wire_length_um,156829
 ptf_top,bench_cycles,2400
 ptf_top,bench_hits_per_cycle,16
 ptf_top,bench_idle_end_ns,6319
@@ -54,3 +90,41 @@ ptf_top,setup_slack_ns,0.068738
 ptf_top,synth_cells,2196
 ptf_top,timed_endpoints,7775
 ptf_top,wire_length_um,111541
+ptf_top_eco1,bench_cycles,2400
+ptf_top_eco1,bench_hits_per_cycle,16
+ptf_top_eco1,bench_idle_end_ns,6319
+ptf_top_eco1,bench_idle_start_ns,985
+ptf_top_eco1,bench_workload_end_ns,3888
+ptf_top_eco1,bench_workload_start_ns,1754
+ptf_top_eco1,cell_area_um2,531.908
+ptf_top_eco1,core_area_um2,84073.8
+ptf_top_eco1,die_area_um2,85266.8
+ptf_top_eco1,excepted_endpoints,1096
+ptf_top_eco1,exceptions,10
+ptf_top_eco1,hold_slack_ns,0.011539
+ptf_top_eco1,max_delays_ns,0.8889
+ptf_top_eco1,period_ns,0.8889
+ptf_top_eco1,power_mw,230.494
+ptf_top_eco1,setup_slack_ns,0.069316
+ptf_top_eco1,synth_cells,2201
+ptf_top_eco1,timed_endpoints,7790
+ptf_top_eco1,wire_length_um,112415
+ptf_top_eco2,bench_cycles,2400
+ptf_top_eco2,bench_hits_per_cycle,16
+ptf_top_eco2,bench_idle_end_ns,6319
+ptf_top_eco2,bench_idle_start_ns,985
+ptf_top_eco2,bench_workload_end_ns,3888
+ptf_top_eco2,bench_workload_start_ns,1754
+ptf_top_eco2,cell_area_um2,531.908
+ptf_top_eco2,core_area_um2,84073.8
+ptf_top_eco2,die_area_um2,85266.8
+ptf_top_eco2,excepted_endpoints,1096
+ptf_top_eco2,exceptions,10
+ptf_top_eco2,hold_slack_ns,0.011539
+ptf_top_eco2,max_delays_ns,0.8889
+ptf_top_eco2,period_ns,0.8889
+ptf_top_eco2,power_mw,230.677
+ptf_top_eco2,setup_slack_ns,0.069316
+ptf_top_eco2,synth_cells,2201
+ptf_top_eco2,timed_endpoints,7790
+ptf_top_eco2,wire_length_um,112415
