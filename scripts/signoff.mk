@@ -167,18 +167,44 @@ final_files := $(foreach level,$(signoff_levels),$(BUILD)/$(level)/final.gds $(B
 signoff_configs  = $(signoff_levels) $(ECO_SIGNOFF)
 signoff_runnable := $(filter-out %.limits,$(basename $(notdir $(wildcard signoff/*.toml))))
 
-.PHONY: signoff signoff-build signoff-summary $(signoff_runnable:%=signoff-%)
+.PHONY: signoff signoff-build signoff-own-checks signoff-summary $(signoff_runnable:%=signoff-%)
 
 # Each step runs even when an earlier one failed, so that one call gives
-# every verdict. The sign-off runs go one at a time, since a whole run can
-# take 36 GB.
+# every verdict. A whole run can take 36 GB and the machine has 47, so at
+# most SIGNOFF_PARALLEL runs go side by side (two; three tops at once ran
+# out of memory). A top's run reads the reports of its partitions' runs
+# (levels check), so it waits for them; the own checks fill the slot that
+# the last top leaves free. The cell models that the base and revision
+# checks share are written once before.
+SIGNOFF_PARALLEL ?= 2
+
 signoff:
 	@rm -rf $(results_dir)
 	-$(MAKE) --no-print-directory signoff-build
-	-$(MAKE) --no-print-directory -j1 -k $(signoff_configs:%=signoff-%)
-	-$(MAKE) --no-print-directory -j1 -k own-checks
-	-$(MAKE) --no-print-directory -j1 -k revision-checks
+	-$(MAKE) --no-print-directory $(cell_models)
+	-$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k SIGNOFF_ORDERED=1 $(signoff_runs)
 	@$(MAKE) --no-print-directory signoff-summary
+
+# The runs in order: partitions first, then the tops, then the own checks
+# of the base and of each revision. Make starts them in this order as
+# slots free up.
+signoff_partitions = $(filter-out %top %top_eco1 %top_eco2,$(signoff_configs))
+signoff_tops       = $(filter-out $(signoff_partitions),$(signoff_configs))
+signoff_runs       = $(signoff_partitions:%=signoff-%) $(signoff_tops:%=signoff-%) signoff-own-checks \
+                     $(check_revisions:%=%-checks)
+
+# A top's run starts once its partitions' runs have ended. Only the
+# ordered call sets these, so that a top can still be run alone. A failed
+# partition run leaves its top unrun, and the summary shows that as a
+# failure.
+ifeq ($(SIGNOFF_ORDERED),1)
+signoff-ptf_top:      | signoff-ptf_bank signoff-ptf_merge
+signoff-ptf_top_eco1: | signoff-ptf_bank signoff-ptf_merge_eco1
+signoff-ptf_top_eco2: | signoff-ptf_bank_eco2 signoff-ptf_merge_eco1
+endif
+
+signoff-own-checks:
+	-$(MAKE) --no-print-directory -j1 -k own-checks
 
 signoff-build:
 	$(call own_check,build,$(MAKE) --no-print-directory VIEW_STAGE=$(SIGNOFF_VIEW_STAGE) \
