@@ -102,7 +102,8 @@ $$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/3_pdn.stamp
 
 $$($(1)_dir)/4_1_global.stamp: $$($(1)_dir)/3_pdn.odb FORCE
 	@$(stamp) $$@ -- $$< $$($(1)_sdcs) flow/global_place.tcl $(flow_lib) $$($(1)_block)
-$$($(1)_dir)/4_1_global.odb: $$($(1)_dir)/4_1_global.stamp
+# Global placement also stitches the scan chains and writes their list.
+$$($(1)_dir)/4_1_global.odb $$($(1)_dir)/scan_chains.txt &: $$($(1)_dir)/4_1_global.stamp
 	$$($(1)_env) $$(call run_pnr,flow/global_place.tcl,$$($(1)_dir)/4_1_global.log)
 
 $$($(1)_dir)/4_place.stamp: $$($(1)_dir)/4_1_global.odb FORCE
@@ -126,10 +127,12 @@ $$($(1)_dir)/6_route.odb: $$($(1)_dir)/6_route.stamp
 	$$($(1)_env) $$(call run_pnr,flow/route.tcl,$$($(1)_dir)/6_route.log)
 
 # The final database and DEF are written before extraction, which drops
-# the router's patches.
+# the router's patches. The netlist and parasitics, which the late changes
+# start from, come from the same step.
 $$($(1)_dir)/final.stamp: $$($(1)_dir)/6_route.odb FORCE
 	@$(stamp) $$@ -- $$< $$($(1)_sdcs) flow/finish.tcl $$($(1)_back)
-$$($(1)_dir)/final.odb $$($(1)_dir)/final.def &: $$($(1)_dir)/final.stamp
+$$($(1)_dir)/final.odb $$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef &: \
+        $$($(1)_dir)/final.stamp
 	$$($(1)_env) $$(call run_pnr,flow/finish.tcl,$$($(1)_dir)/final.log)
 
 $$($(1)_dir)/final.gds: $$($(1)_dir)/final.def flow/stream.py

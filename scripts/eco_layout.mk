@@ -78,7 +78,7 @@ $$($(1)_$(2)_dir)/eco/patch.tcl: $$($(1)_$(2)_dir)/eco/patch.stamp
 $(1)_$(2)_inputs := $$($(1)_$(2)_start)/final.odb $$($(1)_$(2)_start)/final.spef $$($(1)_$(2)_start)/scan_chains.txt
 $$($(1)_$(2)_dir)/eco_place.stamp: $$($(1)_$(2)_dir)/eco/patch.tcl $$($(1)_$(2)_inputs) $$($(1)_$(2)_back) FORCE
 	@$(stamp) $$@ -- $$< $$($(1)_$(2)_inputs) $$($(1)_$(2)_back)
-$$($(1)_$(2)_dir)/eco_place.odb: $$($(1)_$(2)_dir)/eco_place.stamp
+$$($(1)_$(2)_dir)/eco_place.odb $$($(1)_$(2)_dir)/scan_chains.txt &: $$($(1)_$(2)_dir)/eco_place.stamp
 	$$($(1)_$(2)_env) $$(call run_pnr,flow/eco_place.tcl,$$($(1)_$(2)_dir)/eco_place.log)
 
 $$($(1)_$(2)_dir)/final.stamp: $$($(1)_$(2)_dir)/eco_place.odb FORCE
@@ -151,3 +151,7 @@ $(foreach revision,$(eco_revisions),$(eval $(call eco_top_gds_rules,$(revision))
 # --------------------------------------------------------------------------
 
 ECO_TARGETS += $(eco_revisions:%=%-layout)
+
+# The revision configurations in the order of their runs: each partition
+# before the top that reads its report
+ECO_SIGNOFF += ptf_merge_eco1 ptf_top_eco1 ptf_bank_eco2 ptf_top_eco2

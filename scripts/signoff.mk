@@ -206,9 +206,13 @@ endif
 signoff-own-checks:
 	-$(MAKE) --no-print-directory -j1 -k own-checks
 
+# Every built file that a configuration names, less the other runs' reports
+signoff_inputs := $(sort $(filter-out $(BUILD)/signoff/%,$(patsubst "%",%,$(shell \
+                      grep -ho '"$(BUILD)/[^"*]*"' signoff/*.toml))))
+
 signoff-build:
 	$(call own_check,build,$(MAKE) --no-print-directory VIEW_STAGE=$(SIGNOFF_VIEW_STAGE) \
-	    $(final_files) views $(ECO_TARGETS) && echo "build  every level to GDS  PASS" \
+	    $(final_files) views $(ECO_TARGETS) $(signoff_inputs) && echo "build  every level to GDS  PASS" \
 	    || { echo "build  a stage stopped  FAIL"; false; })
 
 # The verdict is the command's last line.

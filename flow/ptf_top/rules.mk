@@ -72,7 +72,8 @@ $(ptf_top_dir)/3_pdn.odb: $(ptf_top_dir)/3_pdn.stamp
 
 $(ptf_top_dir)/4_1_global.stamp: $(ptf_top_dir)/3_pdn.odb FORCE
 	@$(stamp) $@ -- $< $(ptf_top_sdc) flow/top_global_place.tcl $(ptf_top_flow)
-$(ptf_top_dir)/4_1_global.odb: $(ptf_top_dir)/4_1_global.stamp
+# Global placement also stitches the scan chains and writes their list.
+$(ptf_top_dir)/4_1_global.odb $(ptf_top_dir)/scan_chains.txt &: $(ptf_top_dir)/4_1_global.stamp
 	$(ptf_top_env) $(call run_pnr,flow/top_global_place.tcl,$(ptf_top_dir)/4_1_global.log)
 
 # Repair and detailed placement are the partitions' own stage script.
