@@ -130,7 +130,7 @@
        if (ring_current.write && ring_frame == 2 && ring_accepting && address == 7'h00 &&
            ring_current.data[8] != ring_image[0][8] && core_state == CORE_ACTIVE)
          declare_spare(ring_current.data[8], CROSSING_CYCLES);
-@@ -2208,6 +2232,266 @@
+@@ -2208,6 +2232,337 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -245,6 +245,76 @@
 +    hot_quiet_to = -1;
 +  endtask
 +
++  // The limit of the rule. The same group, quiet from count cycle 128k + 60
++  // to 128(k + 1) + 69, runs for the last 58 cycles of block k + 1 and is
++  // never masked in it, so its average of 303 enters the maximum. The
++  // threshold of 39 from 128(k + 2) + 8 lies above its sums before its run
++  // reaches LIMIT, the group is never masked again, and a square decided
++  // then is stopped. Dark counts are kept out of group 5 so that its
++  // averages are exact.
++  task automatic paused_into_next_block();
++    int        next_block;
++    bit        masked;
++    bit [15:0] ts;
++
++    hot_group_hits = 4;
++    region[0].delete();
++    for (int address = 0; address < 256; address++)
++      if (address / 64 != 1 || address % 16 / 4 != 1)
++        region[0].push_back(address);
++    wait_cycles(8 * BLOCK);
++    block_phase(0, next_block);
++    if (model.average[0][5] != 511)
++      fail("bench", $sformatf("hot group's average %0d before the pause, 511 planned", model.average[0][5]));
++    hot_quiet_from = model.cycle + 60;
++    hot_quiet_to = model.cycle + BLOCK + 69;
++    ts = ts_of(bench_cycle + next_block + 10) + 16'd30000;
++    square(next_block + 10, 13, 13, ts);
++    square(next_block + BLOCK + 10, 13, 13, ts + 16'd200);
++
++    // Block k, paused from its cycle 60
++    wait_cycles(BLOCK);
++    if (model.average[0][5] != 375)
++      fail("bench", $sformatf("paused group's average %0d at the end of block k, 375 planned", model.average[0][5]));
++
++    // Block k + 1, never masked
++    masked = 0;
++    repeat (BLOCK) begin
++      @(cycle_done);
++      masked |= model.mask[0][5];
++    end
++    if (masked || model.average[0][5] != 303 || model.pending_max[0] != 303)
++      fail("10.2.1", $sformatf("mask %0d, average %0d and maximum %0d in block k + 1, 0, 303 and 303 planned", masked,
++                               model.average[0][5], model.pending_max[0]));
++
++    // Block k + 2, threshold above every sum from its cycle 8
++    for (int phase = 0; phase < BLOCK; phase++) begin
++      @(cycle_done);
++      masked |= model.mask[0][5];
++      if (phase == 8 && model.threshold[0] != 39)
++        fail("10.2.1", $sformatf("model threshold %0d from 128(k + 2) + 8, 39 planned above the sums of 27",
++                                 model.threshold[0]));
++    end
++    if (masked)
++      fail("10.2.1", "hot group masked in block k + 2 above the threshold of 39");
++
++    // Quiet until the average has decayed
++    hot_group_on = 0;
++    wait_cycles(OPEN_LATENCY);
++    if (!probe_opened(ts))
++      fail("10.2.1", "square in a dark group opened no event during the pause");
++    if (probe_opened(ts + 16'd200))
++      fail("10.2.1", "square in a dark group opened an event at the threshold of 39");
++    wait_cycles(7 * BLOCK - OPEN_LATENCY);
++    if (model.threshold[0] != 2 || model.mask[0] != 16'h0000)
++      fail("bench", $sformatf("model threshold %0d and mask %h seven quiet blocks later, 2 and 0000 planned",
++                              model.threshold[0], model.mask[0]));
++    traffic_everywhere(373);
++    hot_group_hits = 2;
++    hot_quiet_from = -1;
++    hot_quiet_to = -1;
++  endtask
++
 +  // NE group 5 starts at two hits a cycle in count cycle 128k + 60. It is
 +  // not masked in block k, so its average of 68 gives a threshold of 36 at
 +  // GAIN 128. It is masked in cycle 5 of block k + 1, before that threshold
@@ -349,6 +419,7 @@
 +    if (probe_opened(probe_ts + 16'd100))
 +      fail("10.2", "square in a neighbor of the hot group opened an event");
 +    paused_hot_group();
++    paused_into_next_block();
 +
 +    // The hot group goes quiet. The masks clear once the window is empty,
 +    // and its average leaves the threshold as it halves.
@@ -397,7 +468,7 @@
    // Registers, time base and writes during traffic
    // ------------------------------------------------------------------------
  
-@@ -2341,7 +2625,7 @@
+@@ -2341,7 +2696,7 @@
      @(run_start);
      case (test_name)
        "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config",
@@ -406,7 +477,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2428,5 +2712,13 @@
+@@ -2428,5 +2783,13 @@
        finish_run();
      end
    end
