@@ -733,9 +733,9 @@ nothing from then on.
 The rule has one limit. A group that is never masked during a whole block,
 but is hot late in it while its average is still high from before, enters
 the maximum with that average. The same group pausing from ``128k + 60`` to
-``128(k + 1) + 70`` and then running at four hits a cycle has an average of
+``128(k + 1) + 69`` and then running at four hits a cycle has an average of
 303 at the end of block ``k + 1``, in which it was never masked. The
-threshold of 39 from ``128(k + 2) + 8`` lies above its sums, its run of 65
+threshold of 39 from ``128(k + 2) + 8`` lies above its sums, its run of 66
 cycles has not reached the limit by then, and it is never masked again. The
 bank then passes nothing until the group goes quiet and its average decays,
 as in the base revision after any hot group.
