@@ -176,7 +176,7 @@ column names the revision's run (``+test=NAME``) and its case.
      - ECO 2 with the mask of the block's last count cycle: a hot group (average 511) that pauses from count cycle 128k + 60 to 128k + 129 is unmasked at the block end, enters the maximum with 375, lifts the threshold to 48 above its largest sum of 27 and is never masked again, so the bank passes nothing. With GAIN 128 a group that starts at count cycle 60 locks the bank the same way
      - serious
      - The maximum leaves out every group masked in any count cycle of the block (a 16-bit record), and the one case the rule still leaves is written in 10.2.1
-     - ``masked_max`` (paused hot group, late hot group)
+     - ``masked_max`` (paused hot group, late hot group, and from 24c8647 the remaining limit case, a hot group paused into the next block)
    * - E-02
      - The headline bound "no open within 32 batches of the previous open while SPARE is set" fails when SPARE reads clear after an open and set later (open at 100, SPARE set from 105, open at 110 allowed)
      - minor
@@ -264,5 +264,7 @@ covered by the runs below.
    * - E-01 to E-09
      - The revision runs ``holdoff``, ``masked_max`` and ``filter`` pass in the
        sign-off command's bench check of ``ptf_merge_eco1`` and
-       ``ptf_bank_eco2`` in run rev-1, and in their gate-level runs
-     - runs/ptf_merge_eco1_signoff.txt, runs/ptf_bank_eco2_signoff.txt
+       ``ptf_bank_eco2`` in runs rev-1 and release-1, and in their gate-level
+       runs. The limit case of 10.2.1 passed in run limit-1
+     - runs/ptf_merge_eco1_signoff.txt, runs/ptf_bank_eco2_signoff.txt,
+       runs/release_1.rst

@@ -194,13 +194,15 @@ build on a copy of its folder without the FF model and the helper, and with
 reported for every build.
 
 The sign-off verdicts of every configuration are given in the README, from
-run final-3 (base) and run rev-1 (revisions).
+run release-1 at commit b81e565.
 
 8 Release notes
 ===============
 
-Release 1.0 contains the base build and the revisions eco1 and eco2, each
-signed off at every level. The table lists what each build brings.
+Release 1.0 is commit b81e565. It contains the base build and the
+revisions eco1 and eco2, each built from a clean clone and signed off at
+every level with the release bars in run release-1. The table lists what
+each build brings.
 
 ========== ========================================================================
 Build      Content
@@ -208,13 +210,13 @@ Build      Content
 base       Dark-count filter and first-photon trigger as specified in sections 1
            to 9 of the specification, closed at 1.125 GHz at the outline of
            section 8.1, with spare cells beside the threshold logic and the
-           trigger state. Signed off in run final-3
+           trigger state
 eco1       Hold-off of 32 batches after an open while CTRL.SPARE is set, read back
            in TRIG_STATUS.HOLDOFF (specification 10.1). Merge and top changed by
-           ECO stages on the routed databases. Signed off in run rev-1
+           ECO stages on the routed databases
 eco2       eco1 and masked groups out of the threshold maximum (specification
            10.2). Bank changed by an ECO stage, top re-signed with the new bank
-           views. Signed off in run rev-1
+           views
 ========== ========================================================================
 
 No port changes in either revision, and the abstract is the same in every
@@ -222,3 +224,8 @@ build. With CTRL.SPARE clear, eco1 behaves as the base at every port. The
 revision eco2 changes the bank's threshold in every case where a group was
 masked during a block, and has no enable. Power and IR drop of every build
 rest on the typical-only SRAM views and are estimates.
+
+Two later commits change no design file. Commit 24c8647 adds a bench case
+for the one limit of the eco2 threshold rule (a group unmasked for a whole
+block but hot late in it, specification 10.2.1), and 10d7100 corrects that
+case's pause in the specification by one cycle.

@@ -79,3 +79,10 @@ rev-1,ptf_merge_eco1,d792f41,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,eco1_round.rs
 rev-1,ptf_bank_eco2,d792f41,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,eco2_round.rst
 rev-1,ptf_top_eco1,4203f43,signoff,69.3,0.0,11.5,0,0,531.9,78.54,revisions_signoff.rst
 rev-1,ptf_top_eco2,4203f43,signoff,69.3,0.0,11.5,0,0,531.9,78.54,revisions_signoff.rst
+release-1,ptf_bank,b81e565,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,release_1.rst
+release-1,ptf_merge,b81e565,signoff,30.6,0.0,9.9,0,0,3995.5,49.32,release_1.rst
+release-1,ptf_top,b81e565,signoff,68.7,0.0,11.5,0,0,530.4,78.54,release_1.rst
+release-1,ptf_merge_eco1,b81e565,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,release_1.rst
+release-1,ptf_top_eco1,b81e565,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_1.rst
+release-1,ptf_bank_eco2,b81e565,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,release_1.rst
+release-1,ptf_top_eco2,b81e565,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_1.rst
