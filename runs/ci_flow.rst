@@ -160,8 +160,24 @@ Views and the top's early check             23, 67
 =========================================== ==========
 
 The top's function check binds, as in the runs above, and the aim of 20
-minutes is missed by 1.4 minutes under this load. The new order was not
-timed on an idle machine.
+minutes is missed by 1.4 minutes under this load.
+
+A clean clone of bc44528 then passed ``.ci/run`` with an empty HOME in 721 s
+(12.0 minutes) with nothing else running (load 1.3 at the start). The steps
+took the times below.
+
+=========================================== ==========
+Step                                        Time (s)
+=========================================== ==========
+Top function check (bench, coverage,        721
+mutants)
+Bank function check, flow, early check      83, 46, 361
+Merge function check, flow, early check     79, 27, 460
+Views and the top's early check             16, 45
+=========================================== ==========
+
+The top's function check runs beside the partition steps from the start, so
+it alone sets the time.
 
 5 Not covered
 =============
