@@ -115,7 +115,12 @@ the base and eco1, and 71.2 ps after ECO 2.
 4 What was not run
 ==================
 
-The hand-off views (``make handoff``) and CI were not part of this run.
+The hand-off views and CI are not part of ``make signoff``. In the same
+clone after the run, ``make handoff`` wrote the views of the base, eco1 and
+eco2, and every file check passed (60 lines), as did
+``make handoff-bad-input``, which found every planted fault in each
+revision. CI passed alone in a clean clone of bc44528 in 12.0 minutes
+(runs/ci_flow.rst).
 The bench case of the threshold rule's limit (specification 10.2.1), added
 after the release commit, is not in it. That case passed in run limit-1
 below.
