@@ -74,4 +74,5 @@ Two whole runs of ``ptf_top_eco1`` were killed when the machine ran out of
 memory with five sign-off runs side by side. The release runs of the top and
 the revision partitions were stopped for the same reason and not repeated.
 The release runs of ``ptf_bank`` and ``ptf_merge`` passed (29 checks each,
-with the lock and the record compared).
+with the lock and the record compared). Release runs of all seven configurations later passed in
+run release-1 (runs/release_1.rst), two at a time.
