@@ -37,7 +37,9 @@ run_stream = klayout -zz -r flow/stream.py -rd def_file=$(1) -rd gds_file=$(2) \
 
 # Placement stages do not read the libraries of the later stages
 back_lib := flow/lib/corners.tcl flow/lib/clock.tcl flow/lib/route.tcl
-flow_lib := $(filter-out $(back_lib),$(sort $(wildcard flow/lib/*.tcl)))
+# A speed grade's sub-make names its own settings in GRADE_FLOW (empty here)
+GRADE_FLOW ?=
+flow_lib := $(filter-out $(back_lib),$(sort $(wildcard flow/lib/*.tcl))) $(GRADE_FLOW)
 stamp    := scripts/stamp.sh
 
 .PHONY: all place floorplan route gds ci-flow clean FORCE
@@ -172,3 +174,6 @@ include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/eco_layout.mk
+ifndef GRADE_SUBMAKE
+include scripts/grade.mk
+endif

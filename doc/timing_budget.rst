@@ -186,3 +186,41 @@ hierarchy confirms.
 * Both partitions retime ``rst_n`` in a register next to the pin.
 * The SDC is read again after clock tree synthesis, with ``clock_tree_built``
   set, so that port budgets take their reference register.
+
+8 The 1.2 GHz grade
+===================
+
+The 1.2 GHz grade runs ``clk`` at 833.3 ps in func mode. Its constraints are
+``constraints/fast/LEVEL/``, which keep every figure of sections 1 to 7 except
+the ones listed here. The top port budgets of section 2 are the same, because
+the devices around the die do not change with the grade, so the terms of
+section 3 and every partition budget derived from them stay as they are.
+
+Two figures follow from the period itself:
+
+* The edge counts must satisfy ``out max + in max >= 833.3 + W + 2B``, which
+  is 923.3 ps. Each end takes 462 ps, so 344.3 ps remain inside the bank.
+* The bound on the crossings between ``clk`` and ``ring_clk``, and on the
+  reset pins, is one core cycle, 833.3 ps, in every mode.
+
+The time left inside a partition after its own uncertainty is 55.6 ps shorter
+than in section 4 on every other port, as listed below.
+
+================================== ===== ======== ======== ========
+Ports                              Dir   Max (ps) Min (ps) Inside
+================================== ===== ======== ======== ========
+bank ``hit_valid``, ``hit_data``   in    390      -15      416.3
+bank ``hit_ready``                 out   390      -15      416.3
+bank ``edge_*_out``                out   462      -30      344.3
+bank ``edge_*_in``                 in    462      -30      344.3
+bank ``surv_*``, ``sts_*``         out   480      -30      326.3
+bank ``cfg_*``, ``rst_n``          in    480      0        326.3
+merge ``surv_*``, ``time_count``   in    480      0        326.3
+merge ``cfg_*``, ``rst_n``         in    480      0        326.3
+merge ``sts_*``                    out   480      -30      326.3
+merge ``evt_valid``, ``evt_data``  out   530      -15      276.3
+merge ``evt_ready``                in    530      -15      276.3
+================================== ===== ======== ======== ========
+
+The scan and test budgets of section 5 apply unchanged, since shift and
+capture run at 10 ns in both speeds.

@@ -16,8 +16,12 @@ load_stage $build_dir/5_cts.odb
 # The platform keeps a quarter of every layer back for detailed routing.
 # M6 keeps less, because its supply straps are already counted as blocked,
 # and the east delay SRAM's pin edge in the bank overflowed on M6 at 0.25.
+# A grade's settings may name another share for M6.
+if {![info exists m6_route_adjustment]} {
+    set m6_route_adjustment 0.15
+}
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 $m6_route_adjustment
 
 # --------------------------------------------------------------------------
 # Route and repair

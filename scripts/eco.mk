@@ -30,11 +30,12 @@ apply_patches = for file in $(2); do \
                 done
 
 # $(call eco_source_rules,REVISION). The list of applied patches is written
-# last and stands for the whole copy.
+# last and stands for the whole copy. The patches are eco/REVISION/*.patch
+# unless patch_dir_REVISION names another folder.
 define eco_source_rules
 $(1)_dir     := $(BUILD)/$(1)
 $(1)_src     := $(BUILD)/$(1)/src
-$(1)_patches := $(sort $(wildcard eco/$(1)/*.patch))
+$(1)_patches := $(sort $(wildcard $(or $(patch_dir_$(1)),eco/$(1))/*.patch))
 $(1)_applied := $(BUILD)/$(1)/patches.txt
 
 .PHONY: $(1)-src $(1)-designs $(1)-synth $(1)-equiv

@@ -30,6 +30,12 @@ foreach corner $corners {
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 
+# A speed grade's own settings follow the level's. GRADE_FLOW_DIR names the
+# grade's folder, which holds a file for each level.
+if {[info exists ::env(GRADE_FLOW_DIR)] && $::env(GRADE_FLOW_DIR) ne ""} {
+    source $::env(GRADE_FLOW_DIR)/$level.tcl
+}
+
 # --------------------------------------------------------------------------
 # Stage databases
 # --------------------------------------------------------------------------

@@ -18,6 +18,12 @@ foreach file [concat [liberty_files SS $place_flavours] [macro_liberty_files]] {
 
 source $flow_dir/$level/setup.tcl
 
+# A speed grade's own settings follow the level's. GRADE_FLOW_DIR names the
+# grade's folder, which holds a file for each level.
+if {[info exists ::env(GRADE_FLOW_DIR)] && $::env(GRADE_FLOW_DIR) ne ""} {
+    source $::env(GRADE_FLOW_DIR)/$level.tcl
+}
+
 proc load_stage {db_file} {
     global sdc_file platform_dir dont_use_cells
     read_db $db_file

@@ -16,7 +16,7 @@ partitions   := ptf_bank ptf_merge
 define view_rules
 $$($(1)_dir)/views/$(2).stamp: $$($(1)_dir)/$(VIEW_STAGE).odb FORCE
 	@$(stamp) $$@ $(VIEW_STAGE) -- $$< $$(wildcard $$($(1)_dir)/$(VIEW_STAGE).spef) \
-	    $$(wildcard constraints/$(1)/*.sdc) flow/views.tcl flow/lib/platform.tcl
+	    $$(wildcard $$(dir $$($(1)_sdc))*.sdc) flow/views.tcl flow/lib/platform.tcl
 $$($(1)_dir)/views/$(1)_$(2).lib $$($(1)_dir)/views/$(1)_$(2).clock \
         $(if $(filter SS,$(2)),$$($(1)_dir)/views/$(1).lef $$($(1)_dir)/views/$(1).v) &: \
         $$($(1)_dir)/views/$(2).stamp
@@ -87,7 +87,7 @@ $(ptf_top_dir)/4_place.odb: $(ptf_top_dir)/4_place.stamp
 # --------------------------------------------------------------------------
 
 # The stages after placement time every corner, so they read all views.
-ptf_top_sdcs := $(sort $(wildcard constraints/ptf_top/*.sdc))
+ptf_top_sdcs := $(sort $(wildcard $(dir $(ptf_top_sdc))*.sdc))
 ptf_top_back := $(ptf_top_sdcs) $(flow_lib) $(back_lib) $(sort $(wildcard flow/ptf_top/*.tcl)) \
                 $(filter %.lef %.lib %.clock,$(view_files)) $(TOP_PNR_HOOK)
 

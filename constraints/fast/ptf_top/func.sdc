@@ -1,0 +1,11 @@
+# ==========================================================================
+# func.sdc  Top constraints, functional mode of the 1.2 GHz grade
+# ==========================================================================
+
+set core_period  833.3
+set ring_period  20000
+set scan_enable  0
+set test_enable  0
+set scan_budget  100
+
+source [file join [file dirname [info script]] ptf_top.sdc]

@@ -1,0 +1,14 @@
+# ==========================================================================
+# ptf_top.tcl  Top settings of the 1.2 GHz grade
+# ==========================================================================
+
+# Read after the level's own settings in every stage of the grade. The
+# grade uses the release settings unless set below.
+
+# Global route: at 0.25 the grade's top left two M2 gcell edges in the
+# channel between the east banks (x = 230 and 262 um, y = 112 to 115 um)
+# one track over capacity after repair, each with free tracks (run
+# grade-3). A lower placement density (0.36) moved the overflow but left
+# one edge (run grade-4). M2 carries 8% of its capacity over the top, so
+# it keeps a fifth back here.
+set m2_route_adjustment 0.20
