@@ -81,12 +81,13 @@ register that the core reset sets, so each ``scan_out`` is known after reset.
 6 Revisions
 ===========
 
-The block ships in three builds: the base design and the functional
-revisions eco1 and eco2 (specification, section 10). Each revision is a
-script on the routed databases of the build before it, so the clock tree,
-power grid, outline, pins and pin order are those of the base, and one
-floorplan and grid above the block serve all three. The table gives the
-folder under ``build/`` from which each build takes each level.
+The block ships in four builds: the base design, the functional revisions
+eco1 and eco2 (specification, section 10), and the 1.2 GHz grade of eco2.
+Each revision is a script on the routed databases of the build before it,
+so the clock tree, power grid, outline, pins and pin order are those of the
+base. The grade keeps the outline, pins and grid, so one floorplan and grid
+above the block serve all four. The table gives the folder under ``build/``
+from which each build takes each level.
 
 ========== ==================== ==================== ====================
 Build      ``ptf_bank``         ``ptf_merge``        ``ptf_top``
@@ -94,6 +95,7 @@ Build      ``ptf_bank``         ``ptf_merge``        ``ptf_top``
 base       ``ptf_bank/``        ``ptf_merge/``       ``ptf_top/``
 eco1       ``ptf_bank/``        ``eco1/ptf_merge/``  ``eco1/ptf_top/``
 eco2       ``eco2/ptf_bank/``   ``eco1/ptf_merge/``  ``eco2/ptf_top/``
+fast       ``fast/ptf_bank/``   ``fast/ptf_merge/``  ``fast/ptf_top/``
 ========== ==================== ==================== ====================
 
 The eco2 top contains the logic of the eco1 top, read with the eco2 bank
@@ -121,6 +123,16 @@ Threshold maximum           Over all 16 groups         As base                  
                                                                                   masked (section 10.2)
 =========================== ========================== ========================== ==========================
 
+The 1.2 GHz grade (build ``fast``) has the function of eco2 and runs ``clk``
+at 833.3 ps (specification, section 12). It is laid out again from the eco2
+RTL, so its cells, clock tree and wires differ from eco2, but its ports, pin
+shapes and order, outline, SRAM places and grid are those of eco2, and each
+of its sign-off configurations checks the pins and the outline against the
+eco2 layout. It replaces eco2 in place. What differs for the integrator is
+the period of the timing views and of the functional SDC (833.3 ps, with the
+crossing bound of one core cycle), and every figure in time that follows
+from the period, such as the 13.0 ps timestamp unit.
+
 With CTRL.SPARE clear, eco1 behaves as the base at every port, since a batch
 that reads SPARE clear is in no hold-off. The eco2 threshold rule has no
 enable. TRIG_STATUS reads a snapshot that can be 1 us old while a hold-off
@@ -131,9 +143,10 @@ the share of time spent in hold-offs, and a single read says little.
 ================
 
 The integrator receives ``ptf_top`` of each build as one hard block whose GDS
-contains the partitions. ``make handoff`` writes the views of the three
-routed tops to ``build/handoff/base/``, ``build/handoff/eco1/`` and
-``build/handoff/eco2/``, with the same file names in each. Each timing model
+contains the partitions. ``make handoff`` writes the views of the four
+routed tops to ``build/handoff/base/``, ``build/handoff/eco1/``,
+``build/handoff/eco2/`` and ``build/handoff/fast/``, with the same file names
+in each. The grade's SDC files are its own, from ``constraints/fast/ptf_top/``. Each timing model
 is written in a session with only its own corner loaded, from the functional
 SDC without its ``set_driving_cell`` lines, and the partitions inside it are
 timed by the views of its own build. The files of a folder are listed below.
@@ -179,13 +192,16 @@ eco1    ``handoff-eco1`` ``build/eco1/src/rtl/top/ptf_top.sv`` ``signoff/ptf_ban
 eco2    ``handoff-eco2`` ``build/eco2/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_eco2.toml``,  ``eco2-checks``
                                                                ``ptf_merge_eco1.toml``,
                                                                ``ptf_top_eco2.toml``
+fast    ``handoff-fast`` ``build/fast/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_fast.toml``,  ``fast-checks``
+                                                               ``ptf_merge_fast.toml``,
+                                                               ``ptf_top_fast.toml``
 ======= ================ ===================================== ================================ ===============
 
 A hand-off check fails unless every file is present and not empty, the pins
 of the abstract and of each model equal the port bits of the build's own RTL
 top (563 in each build), the abstract carries both supply pins on M7, and
 every file that an SDC sources lies beside it. ``make handoff`` passes only
-when the checks of all three builds pass, and ``make -k handoff`` gives the
+when the checks of all four builds pass, and ``make -k handoff`` gives the
 verdict of each build in one call. ``make handoff-as-built`` takes the
 routed databases as they stand and redoes no stage, even one whose inputs
 have changed since it ran. ``make handoff-bad-input`` runs the check of each

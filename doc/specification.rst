@@ -803,3 +803,25 @@ there. runs/eco1_round.rst and runs/eco2_round.rst give the rounds.
 The top testbench is self-checking against a reference model of sections 3
 and 4. It is written from this specification by an author other than the RTL's.
 Its runs are listed in tb/README.rst with the cases that each covers.
+
+12 The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade is the block of revision eco2 with ``clk`` at 833.3 ps. It
+is laid out again from RTL through the whole flow at the same die, partition
+outlines, pins, SRAM places and power grid, and keeps the spare cells of
+section 8.3. Its RTL is the eco2 RTL unchanged, because the first layout at
+833.3 ps left every register group of sections 3 to 5 at least 18 ps of setup
+slack after the clock tree, the E6 loop included (runs/grade_reading.rst).
+Every rule and cycle count of this specification therefore applies to the
+grade as written.
+
+Figures in time follow the period. A timestamp unit is 13.0 ps, so the fine
+timestamp wraps every 853.3 ns, and the bank latency of 70 cycles is 58.3 ns.
+The ring clock, the scan shift rate and the port budgets of the top are those
+of the base.
+
+The grade has constraints of its own (``constraints/fast/``), with the edge
+counts at 462 ps a side and the crossing bound at one core cycle, and flow
+settings of its own (``flow/fast/``), which the grade's stages read after the
+level's settings. The timing budget document, section 8, gives the budgets.

@@ -37,7 +37,7 @@ if {[file exists $build_dir/$stage.spef]} {
 set groups {
     e6_loop          {*u_trigger.state*  *u_trigger.held_count* *u_trigger.first_time* *u_trigger.holdoff*}
                      {*u_trigger.state*  *u_trigger.held_count* *u_trigger.first_time* *u_trigger.holdoff*}
-    top_edge_counts  {u_bank_*/edge_*} {u_bank_*/edge_*}
+    top_edge_counts  {u_bank_*}         {u_bank_*/edge_*}
     ports            {PORT}             {*}
     ports            {*}                {PORT}
     bank_threshold   {*}                {*u_threshold.*}
@@ -104,3 +104,31 @@ foreach {name starts ends} $groups {
 }
 close $channel
 puts [string trimright [read [set channel [open $file]]]][close $channel]
+
+# --------------------------------------------------------------------------
+# Named loops
+# --------------------------------------------------------------------------
+
+# Worst setup slack inside the register sets that the late changes touched,
+# whatever its margin
+set named_paths {
+    ptf_merge e6_loop   {u_trigger.state* u_trigger.held_count* u_trigger.first_time* u_trigger.holdoff*}
+                        {u_trigger.state* u_trigger.held_count* u_trigger.first_time* u_trigger.holdoff*}
+    ptf_bank  threshold {u_threshold.g_group*.average_q*} {u_threshold.g_quarter*.quarter_q*}
+}
+set channel [open $file a]
+foreach {owner name from to} $named_paths {
+    if {$owner ne $level} {
+        continue
+    }
+    set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max]
+    if {![llength $paths]} {
+        error "path_groups: no path in $name"
+    }
+    set line [format "%-18s %8s %10.1f  %s" $name path [get_property [lindex $paths 0] slack] \
+                  "[get_full_name [get_property [lindex $paths 0] startpoint]] -> [get_full_name [get_property [lindex $paths 0] endpoint]]"]
+    puts $channel $line
+    puts $line
+}
+close $channel
+

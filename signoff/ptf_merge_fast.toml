@@ -58,16 +58,6 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "every level has the same test pins, and only the top reads test_mode, to bypass its reset synchronizers"
 
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_spare"]
-reason = "the spare configuration bit is wired now and read by the event hold-off of the first late change"
-
-[[allow]]
-what   = "constant_output"
-names  = ["sts_spare"]
-reason = "the spare status bit stays low until the first late change drives it"
-
 # --------------------------------------------------------------------------
 # Port budgets, derived from the top budgets in doc/timing_budget.rst
 # --------------------------------------------------------------------------
