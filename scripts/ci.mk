@@ -8,10 +8,11 @@ ci_levels := ptf_bank ptf_merge ptf_top
 # The top's mutant draw bounds the time, so its function check gets 8
 # cores. Each partition's steps run one after another on 2 cores beside
 # it, and the top's views and early check take their 4 when both are done.
-# The sum stays at 12 to leave room for other work on the machine.
+# The 1.2 GHz grade's bank runs its flow and early check on 2 more.
 CI_TOP_JOBS       ?= 8
 CI_PARTITION_JOBS ?= 2
 CI_LATE_JOBS      ?= 4
+CI_GRADE_JOBS     ?= 2
 
 # Function checks of each level, with the bench of the top. The top's
 # mutants are drawn over every module of the design, the partitions' RTL
@@ -36,13 +37,13 @@ ci_step = @mkdir -p $(CI_DIR); start=$$(date +%s); \
 
 .PHONY: ci ci-steps ci-top ci-partition-ptf_bank ci-partition-ptf_merge
 
-# make -j 3 here gives the three sequences below their own jobs, whatever
+# make -j 4 here gives the four sequences below their own jobs, whatever
 # the caller passed.
 ci:
-	@$(MAKE) --no-print-directory -j 3 -Otarget ci-steps
+	@$(MAKE) --no-print-directory -j 4 -Otarget ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: ci-function-ptf_top ci-top
+ci-steps: ci-function-ptf_top ci-top ci-grade
 
 # Each early check pulls in the layout steps before it.
 ci-partition-ptf_bank ci-partition-ptf_merge: ci-partition-%:
@@ -107,3 +108,17 @@ ci-early-ptf_top:   ci-views
 $(ci_levels:%=ci-early-%): ci-early-%:
 	$(call ci_step,early_$*,signoff run -j $(ci_early_jobs_$*) signoff/$*.toml --early $(ci_early_input_$*) \
 	    --out $(CI_DIR)/early_$*)
+
+# --------------------------------------------------------------------------
+# 1.2 GHz grade
+# --------------------------------------------------------------------------
+
+# The grade's bank through global placement, then its early check
+.PHONY: ci-grade ci-flow-ptf_bank_fast
+ci-grade: ci-flow-ptf_bank_fast
+	$(call ci_step,early_ptf_bank_fast,signoff run -j $(CI_GRADE_JOBS) signoff/ptf_bank_fast.toml \
+	    --early $(BUILD)/fast/ptf_bank/4_1_global.def --out $(CI_DIR)/early_ptf_bank_fast)
+
+ci-flow-ptf_bank_fast:
+	$(call ci_step,flow_ptf_bank_fast,$(MAKE) --no-print-directory THREADS=$(CI_GRADE_JOBS) \
+	    fast-designs grade-stage GRADE_GOALS=ptf_bank-global)

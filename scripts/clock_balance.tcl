@@ -9,7 +9,9 @@ set limit_ps   30.0
 
 read_flat_design {SS TT FF}
 set ::clock_tree_built 1
-read_sdc [require_file constraints/ptf_top/func.sdc]
+# SDC_DIR names another set of top constraints, such as a speed grade's
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints/ptf_top"}]
+read_sdc [require_file $sdc_dir/func.sdc]
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------

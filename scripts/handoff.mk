@@ -7,10 +7,10 @@
 sdc_helper        := /opt/signoff/sdc.tcl
 
 handoff_root      := $(BUILD)/handoff
-handoff_revisions := base eco1 eco2
+handoff_revisions := base eco1 eco2 fast
 handoff_corners   := SS TT FF
 handoff_sdcs      := $(sort $(wildcard constraints/ptf_top/*.sdc))
-handoff_script    := flow/handoff.tcl flow/lib/platform.tcl $(handoff_sdcs) $(sdc_helper)
+handoff_script    := flow/handoff.tcl flow/lib/platform.tcl $(sdc_helper)
 
 handoff_files     := ptf_top.gds ptf_top.lef ptf_top.v ptf_top.spef \
                      $(handoff_corners:%=ptf_top_%.lib) \
@@ -39,6 +39,14 @@ handoff_rtl_eco2     := $(BUILD)/eco2/src/rtl/top/ptf_top.sv
 handoff_source_base  := $(handoff_rtl_base)
 handoff_source_eco1  := $(BUILD)/eco1/patches.txt
 handoff_source_eco2  := $(BUILD)/eco2/patches.txt
+
+# The 1.2 GHz grade has the eco2 function, its own layout and constraints
+handoff_rtl_fast     := $(BUILD)/fast/src/rtl/top/ptf_top.sv
+handoff_source_fast  := $(BUILD)/fast/patches.txt
+handoff_sdc_dir_fast := constraints/fast/ptf_top
+
+# $(call handoff_sdc_dir,REVISION)
+handoff_sdc_dir = $(or $(handoff_sdc_dir_$(1)),constraints/ptf_top)
 
 # --------------------------------------------------------------------------
 # Check
@@ -131,7 +139,9 @@ handoff_dir_$(1)   := $(handoff_root)/$(1)
 handoff_work_$(1)  := $(handoff_root)/work/$(1)
 handoff_top_$(1)   := $(call handoff_level,$(1),ptf_top)
 handoff_views_$(1) := $(foreach level,$(partitions),$(level) $(call handoff_level,$(1),$(level))/views)
-handoff_env_$(1)    = LEVEL=ptf_top BUILD_DIR=$$(handoff_top_$(1)) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$$(ptf_top_sdc) \
+handoff_sdcs_$(1)  := $(sort $(wildcard $(call handoff_sdc_dir,$(1))/*.sdc))
+handoff_env_$(1)    = LEVEL=ptf_top BUILD_DIR=$$(handoff_top_$(1)) FLOW_DIR=$(CURDIR)/flow \
+                      SDC_FILE=$(call handoff_sdc_dir,$(1))/func.sdc \
                       HANDOFF_DIR=$$(handoff_dir_$(1)) HANDOFF_WORK=$$(handoff_work_$(1)) \
                       HANDOFF_VIEWS="$$(handoff_views_$(1))"
 
@@ -152,7 +162,7 @@ $$(handoff_dir_$(1))/ptf_top.spef: $$(handoff_top_$(1))/final.odb $$(wildcard $$
 
 # Constraints
 
-$$(handoff_dir_$(1))/sdc/%.sdc: constraints/ptf_top/%.sdc
+$$(handoff_dir_$(1))/sdc/%.sdc: $(call handoff_sdc_dir,$(1))/%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -175,7 +185,7 @@ endef
 # $(call handoff_corner_rules,REVISION,CORNER)
 define handoff_corner_rules
 $$(handoff_dir_$(1))/ptf_top_$(2).lib $(if $(filter SS,$(2)),$$(handoff_dir_$(1))/ptf_top.lef $$(handoff_dir_$(1))/ptf_top.v) &: \
-        $$(handoff_top_$(1))/final.odb $$(handoff_dir_$(1))/ptf_top.spef $(handoff_script) \
+        $$(handoff_top_$(1))/final.odb $$(handoff_dir_$(1))/ptf_top.spef $(handoff_script) $$(handoff_sdcs_$(1)) \
         $(foreach level,$(partitions),$(call handoff_level,$(1),$(level))/views/$(level).lef \
             $(call handoff_level,$(1),$(level))/views/$(level)_$(2).lib)
 	@mkdir -p $$(handoff_work_$(1))

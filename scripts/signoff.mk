@@ -24,6 +24,10 @@ SIGNOFF_VIEW_STAGE ?= final
 ECO_TARGETS ?=
 ECO_SIGNOFF ?=
 
+# The speed grade's rules add its build target to GRADE_TARGETS and its
+# configurations to ECO_SIGNOFF after the revisions'.
+GRADE_TARGETS ?=
+
 # --------------------------------------------------------------------------
 # Inputs of the own checks
 # --------------------------------------------------------------------------
@@ -34,6 +38,11 @@ ECO_SIGNOFF ?=
 CHECK_RUN     ?=
 CHECK_ROOT    ?= $(BUILD)
 CHECK_SOURCES ?=
+
+# A speed grade also names its top constraints (CHECK_SDC_DIR) and the
+# bench's plusargs for its core period (CHECK_BENCH_ARGS).
+CHECK_SDC_DIR    ?=
+CHECK_BENCH_ARGS ?=
 
 run_prefix    := $(if $(CHECK_RUN),$(CHECK_RUN)_)
 check_work    := $(checks_dir)$(if $(CHECK_RUN),/$(CHECK_RUN))
@@ -52,6 +61,7 @@ top_rtl     := $(addprefix $(source_prefix),$(rtl_common) $(sort $(wildcard rtl/
 bench_files := $(addprefix $(source_prefix),tb/ptf_model.sv tb/ptf_tb.sv)
 
 check_env = BUILD_ROOT=$(CHECK_ROOT) FLOW_DIR=$(CURDIR)/flow PNR_THREADS=$(CHECK_THREADS) SIM_THREADS=$(CHECK_THREADS) \
+            $(if $(CHECK_SDC_DIR),SDC_DIR=$(CHECK_SDC_DIR)) $(if $(CHECK_BENCH_ARGS),BENCH_ARGS="$(CHECK_BENCH_ARGS)") \
             $(foreach level,$(signoff_levels),$(if $(STAGE_$(level)),STAGE_$(level)=$(STAGE_$(level))))
 
 # The kit ships RVT models only. The LVT and SLVT cells are the same
@@ -126,7 +136,8 @@ check-power: $(cell_models)
 
 # Each revision is checked at its own top, with the level folders that it
 # ships. A level that it leaves alone comes from the revision before it.
-check_revisions := eco1 eco2
+# The 1.2 GHz grade (fast) is checked in the same way at its own top.
+check_revisions := eco1 eco2 fast
 
 level_folder_eco1_ptf_bank  := ptf_bank
 level_folder_eco1_ptf_merge := eco1/ptf_merge
@@ -134,6 +145,14 @@ level_folder_eco1_ptf_top   := eco1/ptf_top
 level_folder_eco2_ptf_bank  := eco2/ptf_bank
 level_folder_eco2_ptf_merge := eco1/ptf_merge
 level_folder_eco2_ptf_top   := eco2/ptf_top
+level_folder_fast_ptf_bank  := fast/ptf_bank
+level_folder_fast_ptf_merge := fast/ptf_merge
+level_folder_fast_ptf_top   := fast/ptf_top
+
+# The 1.2 GHz grade is timed with its own constraints, and its bench runs
+# at its period.
+check_sdc_dir_fast    := constraints/fast/ptf_top
+check_bench_args_fast := +period_ns=0.8333
 
 revision_root = $(checks_dir)/$(1)/root
 
@@ -153,7 +172,7 @@ $(check_revisions:%=%-check-root): %-check-root:
 $(check_revisions:%=%-checks): %-checks: %-check-root
 	@rm -f $(results_dir)/$*_*.log $(results_dir)/$*_*.status
 	$(MAKE) --no-print-directory -j1 -k own-checks CHECK_RUN=$* CHECK_ROOT=$(call revision_root,$*) \
-	    CHECK_SOURCES=$(BUILD)/$*/src
+	    CHECK_SOURCES=$(BUILD)/$*/src CHECK_SDC_DIR=$(check_sdc_dir_$*) CHECK_BENCH_ARGS="$(check_bench_args_$*)"
 
 # --------------------------------------------------------------------------
 # Sign-off
@@ -188,7 +207,7 @@ signoff:
 # The runs in order: partitions first, then the tops, then the own checks
 # of the base and of each revision. Make starts them in this order as
 # slots free up.
-signoff_partitions = $(filter-out %top %top_eco1 %top_eco2,$(signoff_configs))
+signoff_partitions = $(filter-out %top %top_eco1 %top_eco2 %top_fast,$(signoff_configs))
 signoff_tops       = $(filter-out $(signoff_partitions),$(signoff_configs))
 signoff_runs       = $(signoff_partitions:%=signoff-%) $(signoff_tops:%=signoff-%) signoff-own-checks \
                      $(check_revisions:%=%-checks)
@@ -201,18 +220,20 @@ ifeq ($(SIGNOFF_ORDERED),1)
 signoff-ptf_top:      | signoff-ptf_bank signoff-ptf_merge
 signoff-ptf_top_eco1: | signoff-ptf_bank signoff-ptf_merge_eco1
 signoff-ptf_top_eco2: | signoff-ptf_bank_eco2 signoff-ptf_merge_eco1
+signoff-ptf_top_fast: | signoff-ptf_bank_fast signoff-ptf_merge_fast
 endif
 
 signoff-own-checks:
 	-$(MAKE) --no-print-directory -j1 -k own-checks
 
 # Every built file that a configuration names, less the other runs' reports
-signoff_inputs := $(sort $(filter-out $(BUILD)/signoff/%,$(patsubst "%",%,$(shell \
+# and the grade's layout files, which its sub-make builds (GRADE_TARGETS)
+signoff_inputs := $(sort $(filter-out $(BUILD)/signoff/% $(BUILD)/fast/ptf_%,$(patsubst "%",%,$(shell \
                       grep -ho '"$(BUILD)/[^"*]*"' signoff/*.toml))))
 
 signoff-build:
 	$(call own_check,build,$(MAKE) --no-print-directory VIEW_STAGE=$(SIGNOFF_VIEW_STAGE) \
-	    $(final_files) views $(ECO_TARGETS) $(signoff_inputs) && echo "build  every level to GDS  PASS" \
+	    $(final_files) views $(ECO_TARGETS) $(GRADE_TARGETS) $(signoff_inputs) && echo "build  every level to GDS  PASS" \
 	    || { echo "build  a stage stopped  FAIL"; false; })
 
 # The verdict is the command's last line.

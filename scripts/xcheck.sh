@@ -3,7 +3,7 @@
 # xcheck.sh  Four-state reset run of the top, RTL or netlist
 # ==========================================================================
 #
-# xcheck.sh rtl|netlist CHECK_DIR "FILES"
+# xcheck.sh rtl|netlist CHECK_DIR "FILES", with plusargs in BENCH_ARGS
 
 set -u
 view=$1
@@ -20,7 +20,8 @@ for file in $files; do
     [ -f "$file" ] || fail "missing $file"
 done
 
-tools/simulate.sh "$check_dir/$view.log" xcheck_tb scripts/xcheck_tb.sv $files
+# BENCH_ARGS holds plusargs of the run, such as another core period
+tools/simulate.sh "$check_dir/$view.log" xcheck_tb scripts/xcheck_tb.sv $files ${BENCH_ARGS:-}
 status=$?
 grep -E '^unknown ' "$check_dir/$view.log" | head -20
 result=$(grep -E '^xcheck ptf_top .*(PASS|FAIL)$' "$check_dir/$view.log" | tail -1)

@@ -62,7 +62,13 @@ module xcheck_tb;
   // Clocks
   // ------------------------------------------------------------------------
 
-  always #(CORE_PERIOD / 2.0) clk = ~clk;
+  // +period_ns sets another core period, as the bench's own plusarg
+  real core_period;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = CORE_PERIOD;
+    forever #(core_period / 2.0) clk = ~clk;
+  end
 
   // Odd start offset keeps the two clocks from lining up
   initial begin
