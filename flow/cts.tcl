@@ -7,6 +7,7 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/repair.tcl
 
 # The placed database is read with ideal clocks
 read_db $build_dir/4_place.odb
@@ -56,7 +57,7 @@ report_clock_skew
 report_stage 5_cts_tree
 report_corners 5_cts_tree
 
-repair_design
+repair_design_stage
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

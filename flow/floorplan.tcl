@@ -14,6 +14,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 source $flow_dir/$level/floorplan.tcl
+
+# A level laid out again may keep the pins of an earlier layout
+if {[info exists pin_list]} {
+    place_listed_pins $pin_list
+}
 place_taps $tap_distance $sram_halo_x $sram_halo_y
 report_floorplan_figures $build_dir/reports/2_floorplan_synth.figures
 

@@ -7,6 +7,7 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/route.tcl
+source $flow_dir/lib/repair.tcl
 load_stage $build_dir/5_cts.odb
 
 # --------------------------------------------------------------------------
@@ -36,7 +37,7 @@ report_corners 6_1_global_route_first
 
 clear_route_markers
 global_route -start_incremental
-repair_design
+repair_design_stage
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/repair.tcl
 load_stage $build_dir/4_1_global.odb
 estimate_parasitics -placement
 
@@ -16,7 +17,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
-repair_design
+repair_design_stage
 detailed_placement
 
 estimate_parasitics -placement

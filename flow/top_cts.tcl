@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib/corners.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/lib/repair.tcl
 
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
@@ -80,7 +81,7 @@ report_stage 5_cts_tree
 report_corners 5_cts_tree
 
 unset_case_analysis [get_ports $test_pins]
-repair_design
+repair_design_stage
 set_case_analysis 0 [get_ports $test_pins]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

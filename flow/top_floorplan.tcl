@@ -16,6 +16,11 @@ set_dont_use $dont_use_cells
 
 source $flow_dir/$level/floorplan.tcl
 
+# A level laid out again may keep the pins of an earlier layout
+if {[info exists pin_list]} {
+    place_listed_pins $pin_list
+}
+
 # Every row in the channels and strips is a short piece beside a
 # partition. The shared tap procedure restores any piece that the stock
 # step drops and adds taps where a piece has too few.

@@ -7,6 +7,7 @@ source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/measure.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/route.tcl
+source $flow_dir/lib/repair.tcl
 load_stage $build_dir/5_cts.odb
 if {[info exists ::env(TOP_PNR_HOOK)]} {
     source $::env(TOP_PNR_HOOK)
@@ -46,7 +47,7 @@ clear_route_markers
 global_route -start_incremental
 balance_partition_clocks -global_routing
 unset_case_analysis [get_ports $test_pins]
-repair_design
+repair_design_stage
 set_case_analysis 0 [get_ports $test_pins]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -77,8 +77,17 @@ def move(value):
     return value
 with open(source) as file:
     design = json.load(file)
+design = move(design)
+# A speed grade also names the period of clk and its own constraints folder
+if len(sys.argv) > 4:
+    period, constraints = sys.argv[4:6]
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+    if len(clocks) != 1:
+        sys.exit("eco design: no single clock clk in " + source)
+    clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    design["flow"]["sdc"] = [constraints + "/" + sdc[len("constraints/"):] for sdc in design["flow"]["sdc"]]
 with open(target, "w") as file:
-    json.dump(move(design), file, indent=2)
+    json.dump(design, file, indent=2)
     file.write("\n")
 endef
 export eco_design_program

@@ -18,11 +18,26 @@ grade_sdc_dir := constraints/fast
 eco_parent_fast := eco2
 patch_dir_fast  := grade
 $(eval $(call eco_source_rules,fast))
-$(foreach level,$(grade_levels),$(eval $(call eco_design_rules,fast,$(level))))
+grade_period := 0.8333
+
+# The grade's design files are the eco2 ones with the period of clk and the
+# constraints of the grade.
+# $(call grade_design_rules,LEVEL)
+define grade_design_rules
+$(call eco_design_file,fast,$(1)): $$(fast_applied) scripts/grade.mk
+	@mkdir -p $$(@D)
+	python3 -c "$$$$eco_design_program" $$(fast_src)/$(call eco_design_base,$(1)) $$@ $$(fast_src) \
+	    $(grade_period) $(grade_sdc_dir)
+
+fast-designs: $(call eco_design_file,fast,$(1))
+endef
+
+.PHONY: fast-designs
+$(foreach level,$(grade_levels),$(eval $(call grade_design_rules,$(level))))
 
 # The sub-make reads the grade's copy of the sources, its constraints and
 # its flow settings (flow/fast/LEVEL.tcl, read after the level's own)
-grade_flow := $(addprefix flow/fast/,$(grade_levels:%=%.tcl))
+grade_flow := $(addprefix flow/fast/,$(grade_levels:%=%.tcl) $(grade_levels:%=%.pins))
 grade_make = GRADE_FLOW_DIR=$(CURDIR)/flow/fast $(MAKE) --no-print-directory GRADE_SUBMAKE=1 BUILD=$(grade_dir) \
                  THREADS=$(THREADS) GRADE_FLOW="$(grade_flow)" \
                  $(foreach level,$(grade_levels),$(level)_rtl="$(addprefix $(grade_src)/,$($(level)_rtl))" \
@@ -56,6 +71,18 @@ grade-cts: $(fast_applied)
 # The placed top, with the partitions' routed views
 grade-top-place: $(fast_applied)
 	$(grade_make) ptf_top-place
+
+# The grade keeps the pins of the eco2 levels, which the committed pin
+# lists in flow/fast/ give. They were written from the eco2 layouts of
+# release 1.0 by this target, which serves again only if those change.
+grade_pin_source_ptf_bank  := eco2/ptf_bank
+grade_pin_source_ptf_merge := eco1/ptf_merge
+grade_pin_source_ptf_top   := eco2/ptf_top
+
+.PHONY: grade-pin-lists
+grade-pin-lists:
+	$(foreach level,$(grade_levels),python3 scripts/pin_list.py $(BUILD)/$(grade_pin_source_$(level))/final.def \
+	    flow/fast/$(level).pins "the eco2 layout of release 1.0, $(grade_pin_source_$(level))/final.def" &&) true
 
 grade-pictures: grade
 	$(grade_make) $(foreach level,$(partitions),$(level)-final-picture) ptf_top-final-picture

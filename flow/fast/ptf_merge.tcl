@@ -11,3 +11,11 @@
 # fill, and the route stage's own global route had one vertical gcell edge
 # over capacity there (run grade-2). The cells spread to 0.55.
 set place_density 0.55
+
+# Pins: those of the eco2 layout, so that the grade replaces it in place
+set pin_list [file join [file dirname [info script]] ptf_merge.pins]
+
+# Repair: the merge's scan enable tree left 25 SE pins above the slew limit
+# of 0.32 ns at SS (0.40 ns worst) in sign-off, which the repair had not
+# seen under case analysis (run grade-5). Every level repairs that tree too.
+set repair_scan_enable 1

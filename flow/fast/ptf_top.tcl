@@ -12,3 +12,11 @@
 # one edge (run grade-4). M2 carries 8% of its capacity over the top, so
 # it keeps a fifth back here.
 set m2_route_adjustment 0.20
+
+# Pins: those of the eco2 layout, so that the grade replaces it in place
+set pin_list [file join [file dirname [info script]] ptf_top.pins]
+
+# Repair: the merge's scan enable tree left 25 SE pins above the slew limit
+# of 0.32 ns at SS (0.40 ns worst) in sign-off, which the repair had not
+# seen under case analysis (run grade-5). Every level repairs that tree too.
+set repair_scan_enable 1

@@ -101,6 +101,55 @@ proc place_port {name edge position} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
+# Places every signal pin as a pin list gives it (scripts/pin_list.py), so
+# that a level laid out again keeps the pins of an earlier layout. Each port
+# must be listed once, and every listed name must be a port.
+proc place_listed_pins {file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set scale [expr {double([$block getDefUnits])}]
+    set placed {}
+    foreach line $lines {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[lindex $line 0] eq "units"} {
+            set scale [expr {double([$block getDefUnits]) / [lindex $line 1]}]
+            continue
+        }
+        lassign $line name layer_name status x1 y1 x2 y2
+        set term [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$term eq "NULL" || $layer eq "NULL" || $y2 eq ""} {
+            error "pin list: line not understood or no such port or layer: $line"
+        }
+        foreach pin [$term getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $scale)} }]
+        # The database calls the DEF's FIXED status FIRM
+        $pin setPlacementStatus [string map {FIXED FIRM} $status]
+        lappend placed $name
+    }
+    set missing {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $placed} {
+            lappend missing [$term getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "pin list: [llength $missing] ports not in $file, first [lindex $missing 0]"
+    }
+    if {[llength $placed] != [llength [lsort -unique $placed]]} {
+        error "pin list: a port is listed twice in $file"
+    }
+    puts "Pins: [llength $placed] placed from $file"
+}
+
 proc port_bits {pattern} {
     set bits {}
     foreach term [[ord::get_db_block] getBTerms] {
