@@ -86,3 +86,14 @@ release-1,ptf_merge_eco1,b81e565,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,release_1
 release-1,ptf_top_eco1,b81e565,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_1.rst
 release-1,ptf_bank_eco2,b81e565,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,release_1.rst
 release-1,ptf_top_eco2,b81e565,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_1.rst
+grade-1,ptf_bank,eco2,6_1_global_route,19.6,0.0,10.6,20,,,,grade_closure.rst
+grade-1,ptf_merge,eco2,5_cts,12.4,0.0,6.0,,,,50.10,grade_reading.rst
+grade-2,ptf_bank,eco2,final,26.5,0.0,9.0,0,0,,46.79,grade_closure.rst
+grade-2,ptf_merge,eco2,6_route,12.1,0.0,10.0,1,,,50.39,grade_closure.rst
+grade-3,ptf_merge,eco2,final,27.5,0.0,10.1,0,0,,49.62,grade_closure.rst
+grade-3,ptf_top,eco2,6_1_global_route,60.2,0.0,12.3,2,,,78.53,grade_closure.rst
+grade-4,ptf_top,eco2,6_1_global_route,58.3,0.0,10.1,1,,,78.54,grade_closure.rst
+grade-5,ptf_top,eco2,final,58.1,0.0,12.7,0,0,,78.53,grade_closure.rst
+grade-6,ptf_bank,eco2,final,26.1,0.0,11.3,0,0,4684.2,46.60,grade_closure.rst
+grade-6,ptf_merge,eco2,final,19.0,0.0,8.4,0,0,4015.6,49.51,grade_closure.rst
+grade-6,ptf_top,eco2,final,58.1,0.0,13.3,0,0,524.6,78.53,grade_closure.rst

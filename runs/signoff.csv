@@ -35,6 +35,24 @@ ptf_bank_eco2,setup_slack_ns,0.032468
 ptf_bank_eco2,synth_cells,24101
 ptf_bank_eco2,timed_endpoints,40650
 ptf_bank_eco2,wire_length_um,175175
+ptf_bank_fast,bench_cycles,2400
+ptf_bank_fast,bench_hits_per_cycle,16
+ptf_bank_fast,bench_idle_end_ns,5971
+ptf_bank_fast,bench_idle_start_ns,973
+ptf_bank_fast,bench_workload_end_ns,3736
+ptf_bank_fast,bench_workload_start_ns,1737
+ptf_bank_fast,cell_area_um2,4684.2
+ptf_bank_fast,core_area_um2,13204.1
+ptf_bank_fast,die_area_um2,13435.1
+ptf_bank_fast,excepted_endpoints,0
+ptf_bank_fast,exceptions,2
+ptf_bank_fast,hold_slack_ns,0.012428
+ptf_bank_fast,period_ns,0.8333
+ptf_bank_fast,power_mw,55.8244
+ptf_bank_fast,setup_slack_ns,0.028095
+ptf_bank_fast,synth_cells,24125
+ptf_bank_fast,timed_endpoints,40650
+ptf_bank_fast,wire_length_um,174276
 ptf_merge,bench_cycles,2400
 ptf_merge,bench_hits_per_cycle,16
 ptf_merge,bench_idle_end_ns,6319
@@ -71,6 +89,24 @@ ptf_merge_eco1,setup_slack_ns,0.031265
 ptf_merge_eco1,synth_cells,20103
 ptf_merge_eco1,timed_endpoints,35403
 ptf_merge_eco1,wire_length_um,156829
+ptf_merge_fast,bench_cycles,2400
+ptf_merge_fast,bench_hits_per_cycle,16
+ptf_merge_fast,bench_idle_end_ns,5971
+ptf_merge_fast,bench_idle_start_ns,973
+ptf_merge_fast,bench_workload_end_ns,3736
+ptf_merge_fast,bench_workload_start_ns,1737
+ptf_merge_fast,cell_area_um2,4015.61
+ptf_merge_fast,core_area_um2,11075.7
+ptf_merge_fast,die_area_um2,11558.3
+ptf_merge_fast,excepted_endpoints,0
+ptf_merge_fast,exceptions,2
+ptf_merge_fast,hold_slack_ns,0.004161
+ptf_merge_fast,period_ns,0.8333
+ptf_merge_fast,power_mw,18.2705
+ptf_merge_fast,setup_slack_ns,0.023323
+ptf_merge_fast,synth_cells,19994
+ptf_merge_fast,timed_endpoints,35403
+ptf_merge_fast,wire_length_um,165049
 ptf_top,bench_cycles,2400
 ptf_top,bench_hits_per_cycle,16
 ptf_top,bench_idle_end_ns,6319
