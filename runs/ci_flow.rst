@@ -179,6 +179,30 @@ Views and the top's early check             16, 45
 The top's function check runs beside the partition steps from the start, so
 it alone sets the time.
 
+The 1.2 GHz grade added a fourth sequence on 2 cores: the grade's bank
+through global placement (``make grade-stage GRADE_GOALS=ptf_bank-global``,
+which first makes the grade's copy of the sources) and its early check
+(``signoff/ptf_bank_fast.toml --early``). The grade's merge and top have no
+early check in CI, because a second 2-core sequence of about 10 minutes
+would take the CI's cores to 16 of 15. A clean clone of b667485 passed
+``.ci/run`` with an empty HOME in 911 s (15.2 minutes) beside a whole
+sign-off run of the grade's top on 7 cores. The one-minute load average
+was 14.9 on average and 19.8 at most. The steps took the times below.
+
+=========================================== ==========
+Step                                        Time (s)
+=========================================== ==========
+Top function check (bench, coverage,        911
+mutants)
+Bank function check, flow, early check      133, 78, 494
+Merge function check, flow, early check     126, 54, 563
+Views and the top's early check             13, 48
+Grade bank flow and early check             37, 520
+=========================================== ==========
+
+The grade's sequence ended at about 560 s, well before the top's function
+check, which still sets the time.
+
 5 Not covered
 =============
 

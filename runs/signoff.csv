@@ -164,3 +164,22 @@ ptf_top_eco2,setup_slack_ns,0.069316
 ptf_top_eco2,synth_cells,2201
 ptf_top_eco2,timed_endpoints,7790
 ptf_top_eco2,wire_length_um,112415
+ptf_top_fast,bench_cycles,2400
+ptf_top_fast,bench_hits_per_cycle,16
+ptf_top_fast,bench_idle_end_ns,5971
+ptf_top_fast,bench_idle_start_ns,973
+ptf_top_fast,bench_workload_end_ns,3736
+ptf_top_fast,bench_workload_start_ns,1737
+ptf_top_fast,cell_area_um2,524.559
+ptf_top_fast,core_area_um2,84073.8
+ptf_top_fast,die_area_um2,85266.8
+ptf_top_fast,excepted_endpoints,1096
+ptf_top_fast,exceptions,10
+ptf_top_fast,hold_slack_ns,0.012624
+ptf_top_fast,max_delays_ns,0.8333
+ptf_top_fast,period_ns,0.8333
+ptf_top_fast,power_mw,243.064
+ptf_top_fast,setup_slack_ns,0.053107
+ptf_top_fast,synth_cells,2206
+ptf_top_fast,timed_endpoints,7790
+ptf_top_fast,wire_length_um,112227
