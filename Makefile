@@ -62,7 +62,7 @@ $(1)_back   := $$($(1)_block) flow/$(1)/clock.tcl $(flow_lib) $(back_lib)
 $(1)_sdcs    = $$(sort $$(wildcard $$(dir $$($(1)_sdc))*.sdc))
 $(1)_env     = LEVEL=$(1) BUILD_DIR=$$($(1)_dir) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$$($(1)_sdc)
 
-.PHONY: $(1)-synth $(1)-size $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-picture $(1)-check
+.PHONY: $(1)-synth $(1)-size $(1)-floorplan $(1)-pdn $(1)-global $(1)-place $(1)-picture $(1)-check $(1)-groups
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-final-picture
 $(1)-synth:     $$($(1)_dir)/synth.v
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
@@ -80,6 +80,12 @@ $(1)-final-picture: $$($(1)_dir)/final.png
 $(1)-size: $$($(1)_dir)/synth.v
 	$$($(1)_env) $$(call run_pnr,flow/size_core.tcl,$$($(1)_dir)/size.log)
 	@grep -E '^(Cells|Core)' $$($(1)_dir)/size.log
+
+# Setup endpoints of a stage by path group, 4_place by default
+$(1)-groups: $$($(1)_dir)/$$(or $$(GROUP_STAGE),4_place).odb
+	$$($(1)_env) GROUP_STAGE=$$(or $$(GROUP_STAGE),4_place) GROUP_MARGIN_PS=$$(or $$(GROUP_MARGIN_PS),0) \
+	    $$(call run_pnr,scripts/path_groups.tcl,$$($(1)_dir)/groups.log)
+	@cat $$($(1)_dir)/reports/$$(or $$(GROUP_STAGE),4_place).groups
 
 # CHECK_STAGE names the database, 4_place by default
 $(1)-check: $$($(1)_dir)/$$(or $$(CHECK_STAGE),4_place).odb

@@ -60,6 +60,12 @@ $(ptf_top_dir)/synth.v: $(ptf_top_dir)/synth.stamp
 	@mkdir -p $(ptf_top_dir)/reports
 	$(call run_synth,ptf_top,$(ptf_top_rtl),$(ptf_top_sdc),$(ptf_top_dir),)
 
+.PHONY: ptf_top-groups
+ptf_top-groups: $(ptf_top_dir)/$(or $(GROUP_STAGE),4_place).odb
+	$(ptf_top_env) GROUP_STAGE=$(or $(GROUP_STAGE),4_place) GROUP_MARGIN_PS=$(or $(GROUP_MARGIN_PS),0) \
+	    $(call run_pnr,scripts/path_groups.tcl,$(ptf_top_dir)/groups.log)
+	@cat $(ptf_top_dir)/reports/$(or $(GROUP_STAGE),4_place).groups
+
 $(ptf_top_dir)/2_floorplan.stamp: $(ptf_top_dir)/synth.v FORCE
 	@$(stamp) $@ -- $< $(ptf_top_sdc) flow/top_floorplan.tcl $(ptf_top_flow)
 $(ptf_top_dir)/2_floorplan.odb: $(ptf_top_dir)/2_floorplan.stamp
