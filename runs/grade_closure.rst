@@ -70,6 +70,12 @@ period. The grade's design files now carry 0.8333 ns and the grade's
 constraints. Run grade-6 has the pins of the lists at every level and no
 slew violation on the scan-enable trees with the case analysis released.
 
+The floorplan stage stops on a pin list that does not fit the netlist. A
+copy of the merge's list without ``evt_ready`` stopped it with ``pin list:
+1 ports not in ...ptf_merge.pins, first evt_ready``, and a copy that put
+``evt_ready`` on a layer M99 stopped it with ``line not understood or no
+such port or layer``.
+
 2 Figures before and after
 ==========================
 

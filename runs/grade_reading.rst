@@ -67,8 +67,8 @@ After placement no endpoint of any level fails, and none of the groups that
 the closure plan names (threshold arithmetic, neighborhood sums and edge
 counts, merge sort, E6 loop, event link, the top's edge-count crossing and
 the ports) is below 18 ps. The E6 loop keeps 137.0 ps in the routed merge of
-run grade-5, and the bank threshold path (group averages to quarter maxima)
-keeps 68.1 ps.
+run grade-5 and 148.2 ps in that of grade-6, and the bank threshold path
+(group averages to quarter maxima) keeps 68.1 and 71.4 ps.
 
 3 Figures
 =========
