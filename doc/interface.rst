@@ -51,8 +51,8 @@ scan_out           out   12     Scan chain outputs
 A hit word holds the cell address in bits 23:16 (row in bits 23:20, column in
 bits 19:16) and the fine timestamp in bits 15:0. The address is given in the
 quadrant's logical frame, in which row 0 and column 0 lie on the sensor's outer
-edges. The fine timestamp counts 1/64 of a ``clk`` cycle (13.9 ps) and wraps
-every 1,024 cycles.
+edges. The fine timestamp counts 1/64 of a ``clk`` cycle (13.9 ps, or 13.0 ps
+in the 1.2 GHz grade) and wraps every 1,024 cycles.
 
 Scan chains are numbered as follows: 0 and 1 ``u_bank_nw``, 2 and 3
 ``u_bank_ne``, 4 and 5 ``u_bank_sw``, 6 and 7 ``u_bank_se``, 8 and 9

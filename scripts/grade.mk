@@ -2,23 +2,20 @@
 # grade.mk  The 1.2 GHz grade: the eco2 function laid out again from RTL
 # ==========================================================================
 
-# The grade is the function of revision eco2 with a core period of 833.3 ps,
-# laid out through the whole flow in its own folder. Its sources are a copy
-# of the eco2 sources with the grade's own patches (grade/*.patch) applied,
-# and its constraints are constraints/fast/. The layout is the release flow
-# run in a sub-make whose build folder is the grade's, so every stage,
-# stamp and database of the release flow serves the grade unchanged, and
-# the release builds are not touched.
+# The release flow runs in a sub-make with the grade's build folder, so the
+# grade reuses every stage rule and leaves the release folders alone. Its
+# sources are a copy of the eco2 sources, with any patch of grade/ applied
+# (there is none).
 
 grade_dir     := $(BUILD)/fast
 grade_src     := $(grade_dir)/src
 grade_levels  := ptf_bank ptf_merge ptf_top
 grade_sdc_dir := constraints/fast
+grade_period  := 0.8333
 
 eco_parent_fast := eco2
 patch_dir_fast  := grade
 $(eval $(call eco_source_rules,fast))
-grade_period := 0.8333
 
 # The grade's design files are the eco2 ones with the period of clk and the
 # constraints of the grade.
