@@ -210,10 +210,34 @@ build on a copy of its folder without the FF model and the helper, and with
 reported for every build.
 
 The sign-off verdicts of every configuration are given in the README, from
-run release-1 at commit b81e565.
+run release-2 at commit f17b1d8.
 
 8 Release notes
 ===============
+
+Release 1.1 is commit f17b1d8. It adds the 1.2 GHz grade of eco2 (build
+``fast``) and keeps the base, eco1 and eco2 builds of release 1.0 unchanged:
+their routed DEF files are identical at every level, so their sign-off
+stands. The table lists what the release brings.
+
+========== ========================================================================
+Build      Content
+========== ========================================================================
+base,      As in release 1.0, built again from the same RTL and scripts
+eco1, eco2
+fast       The eco2 function at 833.3 ps, laid out again from the eco2 RTL at the
+           eco2 outline, pins and grid (specification, section 12). Not signed
+           off: the testbench's hold-off case cannot be reached at 833.3 ps, so
+           its bench, gate simulation, coverage and mutant checks stand open in
+           ``signoff/pending``. Every other check of the sign-off command and
+           every own check pass
+========== ========================================================================
+
+The grade's timing views, SDC files and parasitics differ from those of
+eco2, and its GDS, abstract and netlist are its own. Its abstract has the
+pins, outline and supply pins of eco2, so it can replace eco2 in the same
+floorplan. Its timing models must be read at 833.3 ps and its SDC files
+used as they are.
 
 Release 1.0 is commit b81e565. It contains the base build and the
 revisions eco1 and eco2, each built from a clean clone and signed off at

@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. grade_closure.rst  Closure rounds of the 1.2 GHz grade, runs grade-2 to grade-5
+.. grade_closure.rst  Closure rounds of the 1.2 GHz grade, runs grade-1 to grade-6
 .. ==========================================================================
 
-=====================================================
-Closure rounds of the 1.2 GHz grade, runs grade-2 to -5
-=====================================================
+============================================================
+Closure rounds of the 1.2 GHz grade, runs grade-1 to grade-6
+============================================================
 
 1 Rounds
 ========
@@ -83,24 +83,23 @@ Slack is that of the flow's own timing on extracted parasitics at the final
 stage. SLVT is the share of the level's cells. The idle ratio is measured on
 the whole top only (section 3).
 
-========= ============= ========= ========= ========= ========= ========= =========
-Level     Run, stage    WNS (ps)  TNS (ps)  Hold (ps) Overflow  SLVT (%)  Util. (%)
-========= ============= ========= ========= ========= ========= ========= =========
-bank      grade-1, GR   19.6      0.0       10.6      20        2.96      --
-bank      grade-5, GR   19.5      0.0       10.8      0         2.98      46.79
-bank      grade-5, final 26.5     0.0       9.0       --        2.98      46.79
-bank      grade-6, final 26.1     0.0       11.3      --        1.33      46.60
-merge     grade-2, GR   12.1      0.0       10.0      0 (1 in   20.14     50.39
-                                                      route)
-merge     grade-5, GR   20.6      0.0       10.1      0         6.72      49.62
-merge     grade-5, final 27.5     0.0       10.1      --        6.72      49.62
-merge     grade-6, final 19.0     0.0       8.4       --        10.33     49.51
-top       grade-3, GR   60.2      0.0       12.3      2         0.13      78.53
-top       grade-4, GR   58.3      0.0       10.1      1         0.20      78.54
-top       grade-5, GR   60.5      0.0       12.6      0         0.13      78.53
-top       grade-5, final 58.1     0.0       12.7      --        0.13      78.53
-top       grade-6, final 58.1     0.0       13.3      --        0.41      78.53
-========= ============= ========= ========= ========= ========= ========= =========
+===== ============== ======== ======== ========= ============= ======== =========
+Level Run, stage     WNS (ps) TNS (ps) Hold (ps) Overflow      SLVT (%) Util. (%)
+===== ============== ======== ======== ========= ============= ======== =========
+bank  grade-1, GR    19.6     0.0      10.6      20            2.96     --
+bank  grade-5, GR    19.5     0.0      10.8      0             2.98     46.79
+bank  grade-5, final 26.5     0.0      9.0       --            2.98     46.79
+bank  grade-6, final 26.1     0.0      11.3      --            1.33     46.60
+merge grade-2, GR    12.1     0.0      10.0      0, 1 in route 20.14    50.39
+merge grade-5, GR    20.6     0.0      10.1      0             6.72     49.62
+merge grade-5, final 27.5     0.0      10.1      --            6.72     49.62
+merge grade-6, final 19.0     0.0      8.4       --            10.33    49.51
+top   grade-3, GR    60.2     0.0      12.3      2             0.13     78.53
+top   grade-4, GR    58.3     0.0      10.1      1             0.20     78.54
+top   grade-5, GR    60.5     0.0      12.6      0             0.13     78.53
+top   grade-5, final 58.1     0.0      12.7      --            0.13     78.53
+top   grade-6, final 58.1     0.0      13.3      --            0.41     78.53
+===== ============== ======== ======== ========= ============= ======== =========
 
 With the lower density the merge's repair chose far fewer SLVT cells (6.7%
 of its cells against 20.1%), and 10.3% after the scan-enable repair of

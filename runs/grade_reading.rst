@@ -2,9 +2,9 @@
 .. grade_reading.rst  First reading of the 1.2 GHz grade, runs grade-1 to grade-3
 .. ==========================================================================
 
-=====================================================
-First reading of the 1.2 GHz grade, runs grade-1 to -3
-=====================================================
+===========================================================
+First reading of the 1.2 GHz grade, runs grade-1 to grade-3
+===========================================================
 
 1 Run
 =====

@@ -72,3 +72,13 @@ gave those items as open, and its levels check failed because the
 partition reports say FAIL. Every failing item of the partitions is one
 that the list now holds, but the partitions were not run again with it,
 so no run has shown their open verdict.
+
+3 Release run
+=============
+
+Run release-2 (runs/release_2.rst) built the grade again in a clean clone
+of f17b1d8, with routed DEF files equal to those of grade-6, and ran the
+three configurations with the release bars. Each gave the figures of the
+table above, and each failed on the four hold-off items and, at the top,
+the levels check, since the release bars accept no open item. Every own
+check passed at the grade's top in that run.
