@@ -62,7 +62,9 @@ No run showed a mismatch against the reference model. The bench is locked
 for the grade, so the case cannot be moved, and the four items stand in
 ``signoff/pending`` with that reason. The grade's RTL is the eco2 RTL
 unchanged, which passed the case at 888.9 ps in run release-1, and the
-equiv and rtl checks of every grade configuration passed against it.
+equiv and rtl checks of every grade configuration passed against it. The
+bank's rtl check leaves 30 of its 20,233 compare points to 20,000 random
+cycles, as its note says.
 Coverage and mutants are not measured on the grade, because both need
 every run to pass first.
 
