@@ -147,3 +147,13 @@ reason = "the six hold-off flip-flops of ECO 1 join existing leaves of the free 
 [[goal]]
 figure = "cells_moved"
 max    = 200
+
+# --------------------------------------------------------------------------
+# Faults
+# --------------------------------------------------------------------------
+
+# A merge whose hold-off ignores a SPARE clear, and runs its 32 batches once
+# started, must fail the hold-off run through its placed SPARE rounds.
+[[fault]]
+patch = "tests/faults/holdoff_ignores_clear_eco1.patch"
+fails = "bench:run/test=holdoff"

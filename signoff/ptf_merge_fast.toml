@@ -143,3 +143,13 @@ load_ff   = 4
 start  = "build/eco1/ptf_merge/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade is a drop-in for revision eco2, with the same pins and outline"
+
+# --------------------------------------------------------------------------
+# Faults
+# --------------------------------------------------------------------------
+
+# A merge whose hold-off ignores a SPARE clear, and runs its 32 batches once
+# started, must fail the hold-off run through its placed SPARE rounds.
+[[fault]]
+patch = "tests/faults/holdoff_ignores_clear_fast.patch"
+fails = "bench:run/test=holdoff"

@@ -703,7 +703,7 @@
        @(cycle_done);
    endtask
  
-@@ -1832,6 +1968,243 @@
+@@ -1832,6 +1968,442 @@
      separate(300);
      trigger_case("", 1);
      check_counters("late masks and the diagonal corner");
@@ -757,6 +757,204 @@
 +    if (!seen[word[0]])
 +      fail("10.1", $sformatf("TRIG_STATUS.HOLDOFF reads %0d, but no count cycle since %0d held it", word[0], from));
 +    value = word[0];
++  endtask
++
++  // ------------------------------------------------------------------------
++  // SPARE writes placed against the opens
++  // ------------------------------------------------------------------------
++
++  // A placed round starts the photon stream `lead` cycles after a ring
++  // cycle ends and posts the CTRL write PLACE_POST cycles after that ring
++  // cycle. The write then crosses at the same point of the ring in every
++  // round, while the opens move with the stream, one batch for each cycle
++  // of lead. Where the write lands among the opens therefore follows from
++  // the lead and from one landing measured in the run, at any core period.
++  localparam int PLACE_POST   = 40;
++  localparam int PLACE_STREAM = 80;
++  localparam int PLACE_TRIES  = 4;
++
++  // Results of the last placed round: the batches whose SPARE may have
++  // changed first and still explain the delivered events, and the first
++  // open of the round's stream
++  int place_first;
++  int place_last;
++  int place_open;
++
++  // Landing measured in an exact round: batches from the stream's first
++  // open to the landing, with the lead of that round
++  int place_lead = 16;
++  int place_offset = -1;
++
++  // Counts of the placed rounds
++  int placed_clear_cuts = 0;
++  int placed_late_sets = 0;
++
++  task automatic place_round(bit value, int lead);
++    int            events_before;
++    ready_policy_t saved;
++    events_before = model.events.size();
++    @(ring_cycle_done);
++    wait_cycles(lead);
++    stream_on = 1;
++    wait_cycles(PLACE_POST - lead);
++    ring_write(7'h00, value ? 16'h010F : 16'h000F);
++    wait_cycles(PLACE_STREAM);
++    stream_on = 0;
++
++    // Every batch decided and every event delivered, then each candidate
++    // batch of the change is tried against the delivered events
++    while (model.busy() || plan.size() > 0)
++      @(cycle_done);
++    saved = ready_policy;
++    ready_policy = READY_HIGH;
++    while (link_idle_cycles < 300 || words_left != 0)
++      @(cycle_done);
++    ready_policy = saved;
++    place_first = -1;
++    place_last = -1;
++    if (model.spare_pending)
++      for (int batch = model.spare_first; batch <= model.spare_last; batch++) begin
++        model.spare_replay(batch);
++        if (score_collected(0)) begin
++          if (place_first < 0)
++            place_first = batch;
++          place_last = batch;
++        end
++      end
++    drain();
++    place_open = (model.events.size() > events_before) ? model.events[events_before].open_batch : -1;
++
++    // SPARE back to its value before the round, settled before the next
++    ring_write(7'h00, value ? 16'h000F : 16'h010F);
++    wait_cycles(CROSSING_CYCLES + SPARE_READ + 8);
++  endtask
++
++  function automatic string signed_text(int value);
++    if (value >= 0)
++      return $sformatf("+%0d", value);
++    return $sformatf("%0d", value);
++  endfunction
++
++  // Writes SPARE at `phase` batches after an open of a stream whose opens
++  // come every `period` batches, trying again where the delivered events
++  // place the write elsewhere. SPARE must hold the other value before.
++  task automatic place_write(bit value, int phase, int period, output bit hit);
++    int lead;
++    int expected;
++    int aimed_open;
++    int cuts_before;
++    int late_before;
++    bit exact;
++    int miss;
++    string written;
++    string outcome;
++    hit = 0;
++
++    // First placed round: the landing is measured where the delivered
++    // events give it exactly, half a period later where they don't
++    for (int attempt = 0; attempt < PLACE_TRIES && place_offset < 0; attempt++) begin
++      place_round(value, place_lead);
++      if (place_open < 0 || place_first < 0) begin
++        fail("bench", $sformatf("placed SPARE %0d write: no open in the stream, or no batch explains the events", value));
++        return;
++      end
++      if (place_first == place_last) begin
++        place_offset = place_first - place_open;
++        $display("placed SPARE %0d, measuring: landed %0d batches after the stream's first open with lead %0d",
++                 value, place_offset, place_lead);
++      end else begin
++        $display("placed SPARE %0d, measuring: batches %0d to %0d explain the events with lead %0d", value,
++                 place_first - place_open, place_last - place_open, place_lead);
++        place_lead = (place_lead + period / 2) % period;
++      end
++    end
++    if (place_offset < 0) begin
++      fail("bench", $sformatf("no placed SPARE %0d write landed where the events give its batch", value));
++      return;
++    end
++
++    for (int attempt = 0; attempt < PLACE_TRIES && !hit; attempt++) begin
++      lead = ((place_lead + place_offset - phase) % period + period) % period;
++      cuts_before = model.holdoff_cut_opens;
++      late_before = model.holdoff_late_sets;
++      place_round(value, lead);
++      if (place_open < 0 || place_first < 0) begin
++        fail("bench", $sformatf("placed SPARE %0d write: no open in the stream, or no batch explains the events", value));
++        return;
++      end
++      exact = place_first == place_last;
++      expected = place_open + place_offset + place_lead - lead;
++      aimed_open = expected - phase;
++      hit = place_first <= aimed_open + phase && aimed_open + phase <= place_last;
++      if (value) begin
++        written = "set";
++        placed_late_sets += model.holdoff_late_sets - late_before;
++        outcome = (place_first > aimed_open + 1) ? "holds off nothing until the next open" : "holds off after that open";
++      end else begin
++        written = "clear";
++        placed_clear_cuts += model.holdoff_cut_opens - cuts_before;
++        outcome = (model.holdoff_cut_opens > cuts_before) ? "cut the hold-off" : "no cut";
++      end
++      $display("placed SPARE %s, aimed +%0d with lead %0d: batches %s to %s after the open of batch %0d explain the events, %s",
++               written, phase, lead, signed_text(place_first - aimed_open), signed_text(place_last - aimed_open),
++               aimed_open, outcome);
++      // The crossing lands a write one cycle earlier or later from round to
++      // round, as the phase of ring_clk to clk moves. A miss by one batch is
++      // tried again with the same lead. A miss by more measures the landing
++      // again, from an exact landing or from the nearer end of the batches.
++      if (!hit) begin
++        if (exact)
++          miss = place_first - aimed_open - phase;
++        else if (place_first > aimed_open + phase)
++          miss = place_first - aimed_open - phase;
++        else
++          miss = place_last - aimed_open - phase;
++        if (miss > 1 || miss < -1)
++          place_offset += miss;
++      end
++    end
++  endtask
++
++  // Clears land in the first batch of a hold-off, its middle, its last
++  // batch (32 after the open) and the batch after it. With N = 1, CLOSE 1
++  // and a photon in every batch, the opens come every 33 batches while SPARE
++  // is set, and a clear from the third batch of a hold-off to its last opens
++  // an event in the batch where it lands, which gives that batch exactly.
++  // Sets land at the same distances from an open, with CLOSE 31: the opens
++  // then come every 32 batches while SPARE is clear, so a set 32 batches
++  // after an open lands in the next open's batch and one 33 after it in that
++  // open's first batch. A hold-off started by the set shows as a photon
++  // discarded 32 batches after the open.
++  task automatic placed_rounds();
++    int phases[4];
++    bit hit;
++    phases = '{16, 32, 1, 33};
++    ring_write(7'h03, 16'h0101);
++    settle_config();
++    foreach (phases[index]) begin
++      place_write(1'b0, phases[index], HOLDOFF + 1, hit);
++      if (!hit)
++        fail("bench", $sformatf("no SPARE clear landed %0d batches after an open in %0d tries", phases[index], PLACE_TRIES));
++    end
++    ring_write(7'h00, 16'h000F);
++    ring_write(7'h03, 16'h1F01);
++    settle_config();
++    foreach (phases[index]) begin
++      place_write(1'b1, phases[index], HOLDOFF, hit);
++      if (!hit)
++        fail("bench", $sformatf("no SPARE set landed %0d batches after an open in %0d tries", phases[index], PLACE_TRIES));
++    end
++    $display("placed rounds: %0d opens after a cut, SPARE set %0d times after an open", placed_clear_cuts,
++             placed_late_sets);
++    if (placed_clear_cuts < 2)
++      fail("bench", $sformatf("placed SPARE clears let events open in a hold-off %0d times, at least 2 expected",
++                              placed_clear_cuts));
++    if (placed_late_sets < 3)
++      fail("bench", $sformatf("placed SPARE sets landed after an open %0d times, at least 3 expected",
++                              placed_late_sets));
++    ring_write(7'h03, 16'h1001);
++    ring_write(7'h00, 16'h010F);
++    settle_config();
 +  endtask
 +
 +  task automatic run_holdoff();
@@ -836,8 +1034,9 @@
 +      stream_on = 0;
 +      drain();
 +    end
-+    $display("hold-off cut %0d times, %0d opens after a cut, SPARE set %0d times after an open and %0d in the batch after",
++    $display("six rounds at fixed offsets: hold-off cut %0d times, %0d opens after a cut, SPARE set %0d times after an open and %0d in the batch after",
 +             model.holdoff_cuts, model.holdoff_cut_opens, model.holdoff_late_sets, model.holdoff_own_batch_sets);
++    placed_rounds();
 +    if (model.holdoff_cut_opens == 0)
 +      fail("bench", "no SPARE clear landed where it let an event open inside a hold-off");
 +    if (model.holdoff_late_sets == 0)
@@ -947,7 +1146,7 @@
    endtask
  
    // ------------------------------------------------------------------------
-@@ -1841,7 +2214,7 @@
+@@ -1841,7 +2413,7 @@
    task automatic run_config();
      bit [15:0] value;
      bit [6:0]  unused_addresses[4];
@@ -956,7 +1155,7 @@
  
      // Reset values and unused addresses
      expect_register(7'h00, CTRL_RESET, "interface 3");
-@@ -1850,8 +2223,10 @@
+@@ -1850,8 +2422,10 @@
      expect_register(7'h03, TRIGGER_RESET, "interface 3");
      expect_register(7'h04, WINDOW_RESET, "interface 3");
      wait_cycles(STALE_CYCLES);
@@ -968,7 +1167,7 @@
      foreach (unused_addresses[index]) begin
        ring_write(unused_addresses[index], 16'hFFFF);
        expect_register(unused_addresses[index], 16'h0000, "interface 3");
-@@ -1896,11 +2271,12 @@
+@@ -1896,11 +2470,12 @@
      load_time(32'hFFFF_FFD0);
      wait_cycles(400);
  
@@ -984,7 +1183,7 @@
      wait_cycles(300);
      ring_write(7'h00, 16'h000F);
      ring_write(7'h04, 16'd640);
-@@ -1964,7 +2340,8 @@
+@@ -1964,7 +2539,8 @@
    initial begin
      @(run_start);
      case (test_name)
@@ -994,7 +1193,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2043,5 +2420,13 @@
+@@ -2043,5 +2619,13 @@
        finish_run();
      end
    end
