@@ -182,4 +182,5 @@ include scripts/eco.mk
 include scripts/eco_layout.mk
 ifndef GRADE_SUBMAKE
 include scripts/grade.mk
+include scripts/holdoff.mk
 endif

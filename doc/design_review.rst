@@ -217,6 +217,11 @@ column names the revision's run (``+test=NAME``) and its case.
      - minor
      - Stated in section 3.5 for every revision
      - eco1 ``filter`` (LIMIT 255 and 254)
+   * - E-10
+     - The bench's SPARE rounds in traffic start at core-cycle offsets fixed in the bench, so where a clear lands among the opens follows the core period: 1 of 6 rounds cut a hold-off at 888.9 ps and 0 of 6 at 833.3 ps (seeds 1 to 6), so the case was reached by chance at the release period and not at all at the grade's
+     - serious (the grade could not be signed off, and the base period's reach rested on one round)
+     - Rounds placed by construction after the six: each write lands at a set distance from an open (1, 16, 32 and 33 batches), from a landing measured in the run, with floors on the cut opens and late sets of the placed rounds (tb/README.rst, section 7.5)
+     - ``holdoff`` (SPARE clears and sets placed against the opens), with the fault of a hold-off that ignores a clear in ``ptf_merge_eco1`` and ``ptf_merge_fast``
 
 2 Status
 ========
