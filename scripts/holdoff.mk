@@ -5,11 +5,13 @@
 # make holdoff-reach [HOLDOFF_REVISION=fast] [HOLDOFF_PERIODS=...] [HOLDOFF_SEEDS=...]
 # runs the hold-off case of the revision's patched bench on its RTL at each
 # core period and seed, and writes build/holdoff/REVISION/reach.txt.
-# make holdoff-probe runs the same at 0.80 and 1.00 ns.
+# make holdoff-probe runs the same at 0.80 and 1.00 ns, into
+# build/holdoff/REVISION_probe/.
 
 HOLDOFF_REVISION ?= fast
 HOLDOFF_PERIODS  ?= 0.8333 0.8889
 HOLDOFF_SEEDS    ?= 1 2 3 4 5 6
+HOLDOFF_OUT      ?= $(BUILD)/holdoff/$(HOLDOFF_REVISION)
 
 holdoff_src     = $(BUILD)/$(HOLDOFF_REVISION)/src
 holdoff_sources = $(addprefix $(holdoff_src)/,$(rtl_common) \
@@ -22,8 +24,8 @@ holdoff_sources = $(addprefix $(holdoff_src)/,$(rtl_common) \
 .PHONY: holdoff-reach holdoff-probe
 holdoff-reach: $(BUILD)/$(HOLDOFF_REVISION)/patches.txt $(cell_models)
 	SOURCES="$(holdoff_sources)" PERIODS="$(HOLDOFF_PERIODS)" SEEDS="$(HOLDOFF_SEEDS)" SIM_THREADS=1 \
-	    scripts/holdoff_reach.sh $(BUILD)/holdoff/$(HOLDOFF_REVISION)
+	    scripts/holdoff_reach.sh $(HOLDOFF_OUT)
 
 holdoff-probe:
 	$(MAKE) --no-print-directory holdoff-reach HOLDOFF_PERIODS="0.80 1.00" BUILD=$(BUILD) \
-	    HOLDOFF_REVISION=$(HOLDOFF_REVISION)
+	    HOLDOFF_REVISION=$(HOLDOFF_REVISION) HOLDOFF_OUT=$(BUILD)/holdoff/$(HOLDOFF_REVISION)_probe
