@@ -703,7 +703,7 @@
        @(cycle_done);
    endtask
  
-@@ -1832,6 +1968,442 @@
+@@ -1832,6 +1968,457 @@
      separate(300);
      trigger_case("", 1);
      check_counters("late masks and the diagonal corner");
@@ -771,7 +771,7 @@
 +  // the lead and from one landing measured in the run, at any core period.
 +  localparam int PLACE_POST   = 40;
 +  localparam int PLACE_STREAM = 80;
-+  localparam int PLACE_TRIES  = 4;
++  localparam int PLACE_TRIES  = 6;
 +
 +  // Results of the last placed round: the batches whose SPARE may have
 +  // changed first and still explain the delivered events, and the first
@@ -845,6 +845,9 @@
 +    int cuts_before;
 +    int late_before;
 +    bit exact;
++    bit on_target;
++    bit contained;
++    int contained_lead;
 +    int miss;
 +    string written;
 +    string outcome;
@@ -873,6 +876,7 @@
 +      return;
 +    end
 +
++    contained = 0;
 +    for (int attempt = 0; attempt < PLACE_TRIES && !hit; attempt++) begin
 +      lead = ((place_lead + place_offset - phase) % period + period) % period;
 +      cuts_before = model.holdoff_cut_opens;
@@ -885,7 +889,18 @@
 +      exact = place_first == place_last;
 +      expected = place_open + place_offset + place_lead - lead;
 +      aimed_open = expected - phase;
-+      hit = place_first <= aimed_open + phase && aimed_open + phase <= place_last;
++
++      // A target that the events give exactly is met by one landing on it.
++      // One that they give only among several batches is met by two rounds
++      // in a row with the same lead whose batches hold it: as the crossing
++      // alternates, one of the two lands on the target.
++      on_target = place_first <= aimed_open + phase && aimed_open + phase <= place_last;
++      if (exact)
++        hit = on_target;
++      else if (on_target)
++        hit = contained && lead == contained_lead;
++      contained = on_target && !exact;
++      contained_lead = lead;
 +      if (value) begin
 +        written = "set";
 +        placed_late_sets += model.holdoff_late_sets - late_before;
@@ -902,7 +917,7 @@
 +      // round, as the phase of ring_clk to clk moves. A miss by one batch is
 +      // tried again with the same lead. A miss by more measures the landing
 +      // again, from an exact landing or from the nearer end of the batches.
-+      if (!hit) begin
++      if (!on_target) begin
 +        if (exact)
 +          miss = place_first - aimed_open - phase;
 +        else if (place_first > aimed_open + phase)
@@ -1146,7 +1161,7 @@
    endtask
  
    // ------------------------------------------------------------------------
-@@ -1841,7 +2413,7 @@
+@@ -1841,7 +2428,7 @@
    task automatic run_config();
      bit [15:0] value;
      bit [6:0]  unused_addresses[4];
@@ -1155,7 +1170,7 @@
  
      // Reset values and unused addresses
      expect_register(7'h00, CTRL_RESET, "interface 3");
-@@ -1850,8 +2422,10 @@
+@@ -1850,8 +2437,10 @@
      expect_register(7'h03, TRIGGER_RESET, "interface 3");
      expect_register(7'h04, WINDOW_RESET, "interface 3");
      wait_cycles(STALE_CYCLES);
@@ -1167,7 +1182,7 @@
      foreach (unused_addresses[index]) begin
        ring_write(unused_addresses[index], 16'hFFFF);
        expect_register(unused_addresses[index], 16'h0000, "interface 3");
-@@ -1896,11 +2470,12 @@
+@@ -1896,11 +2485,12 @@
      load_time(32'hFFFF_FFD0);
      wait_cycles(400);
  
@@ -1183,7 +1198,7 @@
      wait_cycles(300);
      ring_write(7'h00, 16'h000F);
      ring_write(7'h04, 16'd640);
-@@ -1964,7 +2539,8 @@
+@@ -1964,7 +2554,8 @@
    initial begin
      @(run_start);
      case (test_name)
@@ -1193,7 +1208,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2043,5 +2619,13 @@
+@@ -2043,5 +2634,13 @@
        finish_run();
      end
    end

@@ -130,7 +130,7 @@
        if (ring_current.write && ring_frame == 2 && ring_accepting && address == 7'h00 &&
            ring_current.data[8] != ring_image[0][8] && core_state == CORE_ACTIVE)
          declare_spare(ring_current.data[8], CROSSING_CYCLES);
-@@ -2407,6 +2431,337 @@
+@@ -2422,6 +2446,337 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -468,7 +468,7 @@
    // Registers, time base and writes during traffic
    // ------------------------------------------------------------------------
  
-@@ -2540,7 +2895,7 @@
+@@ -2555,7 +2910,7 @@
      @(run_start);
      case (test_name)
        "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config",
@@ -477,7 +477,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -2627,5 +2982,13 @@
+@@ -2642,5 +2997,13 @@
        finish_run();
      end
    end
