@@ -273,3 +273,12 @@ covered by the runs below.
        runs. The limit case of 10.2.1 passed in run limit-1
      - runs/ptf_merge_eco1_signoff.txt, runs/ptf_bank_eco2_signoff.txt,
        runs/release_1.rst
+   * - E-10
+     - The placed SPARE rounds reach every target at 833.3 and 888.9 ps with
+       seeds 1 to 6 (5 and 4 cut opens, 8 late sets), and at 0.80 and
+       1.00 ns, where the six fixed rounds reach 0 of 6 at 833.3 ps. A merge
+       whose hold-off ignores a SPARE clear fails the run through them at
+       both periods, in the simulator and in the faults check of
+       ``ptf_merge_eco1`` and ``ptf_merge_fast``. The bench, gate-level,
+       coverage and mutant checks of the grade pass in run release-3
+     - runs/holdoff_reach.rst, runs/release_3.rst
