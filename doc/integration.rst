@@ -210,10 +210,29 @@ build on a copy of its folder without the FF model and the helper, and with
 reported for every build.
 
 The sign-off verdicts of every configuration are given in the README, from
-run release-2 at commit f17b1d8.
+run release-3 at commit 6099e0a.
 
 8 Release notes
 ===============
+
+Release 1.2 is commit 6099e0a. It signs off the 1.2 GHz grade (build
+``fast``) and changes no design, constraint or layout: the routed DEF of
+every level of all four builds equals that of release 1.1 (run release-2),
+and so do the 48 hand-off views of the four builds, byte for byte (run
+release-3, runs/release_3.rst). The table lists what the release brings.
+
+========== ========================================================================
+Build      Content
+========== ========================================================================
+base       As in release 1.1. Its bench reads no revision patch and is unchanged
+eco1, eco2 As in release 1.1, with the revisions' bench changed in its hold-off
+           run: SPARE writes placed against the opens follow the six writes at
+           fixed offsets, so that the case is reached at any core period
+           (tb/README.rst, section 7.5; design review E-10)
+fast       The same layout as in release 1.1, now signed off: its bench, gate
+           simulation, coverage and mutant checks pass with the changed
+           hold-off run, and ``signoff/pending`` is empty
+========== ========================================================================
 
 Release 1.1 is commit f17b1d8. It adds the 1.2 GHz grade of eco2 (build
 ``fast``) and keeps the base, eco1 and eco2 builds of release 1.0 unchanged:

@@ -84,3 +84,11 @@ three configurations with the release bars. Each gave the figures of the
 table above, and each failed on the four hold-off items and, at the top,
 the levels check, since the release bars accept no open item. Every own
 check passed at the grade's top in that run.
+
+4 Later
+=======
+
+The four items closed in release 1.2: the bench's hold-off run gained SPARE
+writes placed against the opens (runs/holdoff_reach.rst), and run release-3
+signed off the three grade configurations on the same layouts
+(runs/release_3.rst).

@@ -189,8 +189,9 @@ The fault was caught by ``bench:run/test=holdoff`` in both merges, with 19
 errors, the first "no placed SPARE 0 write landed where the events give its
 batch". The merges' survivors are mutants 0, 29 and 106, as in release 1.0
 (tb/README.rst, section 7.4), and none lies in the hold-off logic. The
-branches left are the two of the store and the trigger's state ``else`` at
-line 255, as before; the hold-off lines are all covered.
+branches left are two ``else`` arms of the store and one of the trigger's
+state (line 255), the same count as in release 1.0; every line of the
+hold-off logic is covered.
 
 Weaknesses, found by reasoning or in these runs:
 

@@ -107,3 +107,13 @@ release-2,ptf_top_eco2,f17b1d8,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_2.r
 release-2,ptf_bank_fast,f17b1d8,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_2.rst
 release-2,ptf_merge_fast,f17b1d8,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_2.rst
 release-2,ptf_top_fast,f17b1d8,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_2.rst
+release-3,ptf_bank,6099e0a,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,release_3.rst
+release-3,ptf_merge,6099e0a,signoff,30.6,0.0,9.9,0,0,3995.5,49.32,release_3.rst
+release-3,ptf_top,6099e0a,signoff,68.7,0.0,11.5,0,0,530.4,78.54,release_3.rst
+release-3,ptf_merge_eco1,6099e0a,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,release_3.rst
+release-3,ptf_top_eco1,6099e0a,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_3.rst
+release-3,ptf_bank_eco2,6099e0a,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,release_3.rst
+release-3,ptf_top_eco2,6099e0a,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_3.rst
+release-3,ptf_bank_fast,6099e0a,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_3.rst
+release-3,ptf_merge_fast,6099e0a,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_3.rst
+release-3,ptf_top_fast,6099e0a,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_3.rst
