@@ -96,7 +96,9 @@ ptf_top_fast     SIGNOFF PASS 31 passed, frozen and levels included         28 o
 
 The setup and hold slack, areas and utilization of every level equal those
 of run release-2 (runs.csv), and the record check passed against
-``runs/signoff.csv`` at every configuration. The mutant and coverage figures
+``runs/signoff.csv`` at every configuration. That file was not renewed: no
+recorded figure moved, since its bench figures come from the workload and
+idle runs, which the change leaves as they were. The mutant and coverage figures
 of the base and the revisions equal those of release 1.0; the grade's are
 new, since release 1.1 could not measure them. The faults check caught the
 merge whose hold-off ignores a SPARE clear in ``ptf_merge_eco1`` and
