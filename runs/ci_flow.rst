@@ -210,3 +210,6 @@ The checks run on the bank only, on the functional constraints, after global
 placement. The shift and capture constraints, the merge and the later stages
 are not checked in CI. The equivalence holds with ``scan_en`` at 0, so the
 scan paths themselves are covered only by the scan shift simulation.
+
+A clean clone of 55b8858 (release 1.2 with its records) passed ``.ci/run``
+with an empty HOME in 758 s (12.6 minutes), alone on the machine.
