@@ -180,6 +180,7 @@ include scripts/ci.mk
 include scripts/handoff.mk
 include scripts/eco.mk
 include scripts/eco_layout.mk
+include scripts/eco3.mk
 ifndef GRADE_SUBMAKE
 include scripts/grade.mk
 include scripts/holdoff.mk

@@ -186,6 +186,13 @@ is ``u_merge.sts_spare`` as the last snapshot found it, and bits 15:1 read 0.
 ``u_merge.sts_spare`` is high in count cycle ``c + 79`` exactly when batch
 ``c`` is in a hold-off, and low while the merge is in reset.
 
+From eco3 on, each bank limits its threshold to 27, the largest neighborhood
+sum (specification, section 10.4). THR_NORTH and THR_SOUTH then read at most
+27 in each field, and bit 5 of each field reads 0, as does bit 5 of each
+bank's ``sts_threshold``. An OFFSET above 27 reads back as written in
+THRESHOLD, and the threshold in use is 27. No port, register address or
+reset value changes.
+
 4 Ring frames
 =============
 

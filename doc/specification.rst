@@ -545,10 +545,11 @@ after reset in functional mode.
 10 Late changes
 ===============
 
-Two functional changes follow netlist freeze, and both revisions ship. Each
-is a script on the routed database of its levels, with the clock tree and
-power grid frozen, at most 200 moved cells a level, and new flip-flops on
-existing clock leaves and scan chains. The table lists the revisions.
+Three functional changes follow netlist freeze, and every revision ships.
+Each is a script on the routed database of its levels, with the clock tree
+and power grid frozen, at most 200 moved cells a level, and new flip-flops
+on existing clock leaves and scan chains. The third is a metal-only change
+for the next stepping of the eco2 silicon. The table lists the revisions.
 
 ========== ========== ======================== ===============================================
 Revision   Built on   Levels                   Change
@@ -557,6 +558,8 @@ eco1       base       ``ptf_merge``,           Hold-off after an open while CTRL
                       ``ptf_top``              (section 10.1), read back in TRIG_STATUS
 eco2       eco1       ``ptf_bank`` (all four   Masked groups leave the threshold maximum
                       instances), ``ptf_top``  (section 10.2)
+eco3       eco2       ``ptf_bank`` (all four   Threshold limited to the largest sum, in the
+                      instances), metal only   bank's spare gates (section 10.4)
 ========== ========== ======================== ===============================================
 
 The base design provides for both. CTRL.SPARE is wired to
@@ -796,6 +799,119 @@ the bank, synthesis folds the mask term into the first compare gates, so
 the comparison copies parts of the compare tree and the change is about
 four times the estimate of 140 gates. Two spare flip-flops serve the record
 there. runs/eco1_round.rst and runs/eco2_round.rst give the rounds.
+
+10.4 ECO 3, threshold limited to the largest sum
+-----------------------------------------------
+
+Section 10.2.1 ends with the one limit of the eco2 rule. A group that is
+hot late in a block in which it was never masked enters the maximum with
+the average it still holds from before. The threshold that follows can lie
+above 27, the largest sum that ``COUNT_W`` = 2 allows, and then no cell of
+the bank is above threshold, no group is masked, and the bank passes
+nothing until the hot group goes quiet. From eco3 on the threshold is
+limited to the largest sum:
+
+``THR = min(SUM_MAX, min(63, OFFSET + ((GAIN * M(k)) >> 8)))``
+
+with ``SUM_MAX = 9 * (2**COUNT_W - 1) = 27`` and ``M(k)`` as in section
+10.2, the fallback to all 16 groups included. The limit applies to every
+threshold of section 3.4. Before count cycle 136 the threshold is
+``min(27, OFFSET)``, the threshold from block ``k`` applies from count cycle
+``128(k + 1) + 8``, and a new ``OFFSET`` or ``GAIN`` applies from the cycle
+in which the core captures it, with the same ``M(k)``. Wherever the eco2
+threshold is 27 or less, eco3 behaves exactly as eco2. The threshold status
+of each bank reads the limited value.
+
+10.4.1 The lock-out case
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case of section 10.2.1 has the default ``OFFSET`` of 2, ``GAIN`` of 32
+and ``LIMIT`` of 72. Group 5 runs at four hits a cycle, so each of its cells
+is hit every four cycles and holds a count of 3, and its average is 511. It
+is masked early in block ``k`` and pauses from count cycle ``128k + 60``.
+Its last hit leaves the window in ``128k + 123``, and it is never masked in
+block ``k + 1``. It resumes in ``128(k + 1) + 69`` and is above the
+threshold of 2 from ``128(k + 1) + 70``. The table follows the two
+revisions from there.
+
+=============================== ============================== ==============================
+Count cycle                     eco2                           eco3
+=============================== ============================== ==============================
+``128(k + 1) + 127``            ``AVG`` 303, group 5 never     Same
+                                masked in block ``k + 1``
+``128(k + 2) + 8``              ``THR`` 39, no cell above it,  ``THR`` 27, the four inner
+                                ``RUN`` of group 5 ends at 66  cells of group 5 sum 27 and
+                                                               stay above it
+``128(k + 2) + 15``             No group masked                Group 5 masked, ``RUN`` 73
+``128(k + 3) + 8``              ``THR`` 39 or more while the   ``THR`` 2, from the seven dark
+                                group runs, nothing passes     groups and the eight neighbors
+``128(k + 3) + 81``             As above                       Neighbors masked, as in the
+                                                               steady state of 10.2.1
+=============================== ============================== ==============================
+
+In eco3 the bank passes only the inner cells of group 5 from
+``128(k + 2) + 8`` until the mask rises in ``128(k + 2) + 15``, and nothing
+from then to ``128(k + 3) + 8``, so the lock-out lasts one block, where in
+eco2 it lasts until the group goes quiet. From ``128(k + 3) + 8`` the dark
+groups pass dark pairs as in an idle bank.
+
+10.4.2 Cases of 10.2.1 and 10.2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every threshold of the table of section 10.2.1 is 2, and the late start
+raises it to 5, so the case runs in eco3 exactly as in eco2. The pause from
+``128k + 60`` to ``128k + 129`` keeps the group masked in block ``k``, and
+the threshold stays at 2. The decay after the hot group goes quiet steps
+the threshold through 9, 5, 3 and 2, all below 27.
+
+In the cascade of section 10.2.2 the limit can only lower a threshold, so
+it can keep more groups above threshold, as the eco2 rule does. A state
+with every group masked falls back to the base maximum, now limited to 27.
+A group whose inner cells all hold 3 stays above 27, so the fallback no
+longer clears every mask at once. Holding a group above 27 takes 27 counted
+hits in 64 cycles on one 3 x 3 neighborhood, about 0.42 hits a cycle, and a
+bank receives at most four hits a cycle, so at most nine groups can be held
+above 27 at once. A state with all 16 groups masked therefore still ends
+within one block of the fallback.
+
+10.4.3 Limits of the rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule leaves no threshold that every neighborhood misses, but a high
+threshold can remain where the hot group's own sums stay low. The table
+gives the cases with the default ``OFFSET``, ``GAIN`` and ``LIMIT`` unless
+it says otherwise.
+
+======================================= ==================== ==========================================
+Case                                    Threshold            Effect
+======================================= ==================== ==========================================
+One cell hit every cycle, the rest of   18 while it runs     Its neighborhood sums 3 and is never
+its group dark (block sum 128)                               above 18, so the group is never masked.
+                                                             Cells pass only with six or more
+                                                             neighbors at 3
+Hits on two to five cells of one        18 while they run    The sums stay at 15 or less, below 18,
+3 x 3 neighborhood, one a cycle                              with the same effect
+``GAIN`` of 255 and a group with an     27                   Cells pass only where all nine counts
+average of 25 or more whose sums stay                        are 3
+below 27
+``LIMIT`` of 0 or 255 and a hot group   27 while it runs     No group is ever masked, so the limited
+                                                             threshold stays until the group goes
+                                                             quiet and its average decays
+``OFFSET`` above 27                     27 from reset        The limit acts from the first cycle
+======================================= ==================== ==========================================
+
+10.4.4 Implementation
+~~~~~~~~~~~~~~~~~~~~~
+
+The limit acts at the input of the threshold register, so the timing of
+section 3.4 is kept. It is built in the spare gates of section 8.3 and the
+metal and via layers alone, on the routed eco2 bank, with no cell added,
+removed, moved or resized and every layer below the first metal unchanged.
+The flag that marks a threshold change compares the wanted value, before
+the limit, because the spare gates lie about 60 um from the threshold
+logic and the compare path has no slack for two such wires. While the limit
+acts, the flag therefore stays set and the neighborhood flags reload every
+cycle, which costs power only.
 
 11 Test plan
 ============

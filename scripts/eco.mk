@@ -3,12 +3,15 @@
 # ==========================================================================
 
 # eco1 changes the merge and the top. eco2 starts from eco1 and changes the
-# bank and the top. The base tree stays as it is, and each revision is a
-# patched copy of it.
-eco_revisions   := eco1 eco2
+# bank and the top. eco3 starts from eco2 and changes the bank alone, by
+# metal; its top is eco2's with the new bank. The base tree stays as it is,
+# and each revision is a patched copy of it.
+eco_revisions   := eco1 eco2 eco3
 eco_parent_eco2 := eco1
+eco_parent_eco3 := eco2
 eco_levels_eco1 := ptf_merge ptf_top
 eco_levels_eco2 := ptf_bank ptf_top
+eco_levels_eco3 := ptf_bank ptf_top
 eco_sources     := rtl tb models designs design.json
 
 eco_source_files := $(sort $(shell find $(filter-out design.json,$(eco_sources)) -type f)) design.json

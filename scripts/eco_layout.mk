@@ -10,6 +10,10 @@ eco_start_eco2 := $(BUILD)/eco1
 eco_kept_eco1  := ptf_bank
 eco_kept_eco2  := ptf_merge
 
+# The revisions laid out by a placed change. eco3 is metal-only and has
+# rules of its own (scripts/eco3.mk).
+eco_placed := eco1 eco2
+
 eco_kept_files = final.odb final.def final.v final.spef final.gds scan_chains.txt \
                   views/$(1).lef views/$(1).v $(foreach corner,$(view_corners),views/$(1)_$(corner).lib views/$(1)_$(corner).clock)
 
@@ -20,8 +24,8 @@ eco_liberty = $(shell echo 'source flow/lib/platform.tcl; puts [join [concat [li
 eco_layout_flow := flow/eco_place.tcl flow/eco_route.tcl flow/eco/patch.tcl flow/eco/report.tcl \
                    scripts/eco_patch.py $(flow_lib) $(back_lib)
 
-.PHONY: eco-layout $(eco_revisions:%=%-layout) $(eco_revisions:%=%-layout-equiv)
-eco-layout: $(eco_revisions:%=%-layout)
+.PHONY: eco-layout $(eco_placed:%=%-layout) $(eco_placed:%=%-layout-equiv)
+eco-layout: $(eco_placed:%=%-layout)
 
 # --------------------------------------------------------------------------
 # Levels that a revision keeps
@@ -36,7 +40,7 @@ $(foreach file,$(call eco_kept_files,$(2)),$(BUILD)/$(1)/$(2)/$(file)): $(BUILD)
 $(1)-layout: $(foreach file,$(call eco_kept_files,$(2)),$(BUILD)/$(1)/$(2)/$(file))
 endef
 
-$(foreach revision,$(eco_revisions),$(eval $(call eco_kept_rules,$(revision),$(eco_kept_$(revision)))))
+$(foreach revision,$(eco_placed),$(eval $(call eco_kept_rules,$(revision),$(eco_kept_$(revision)))))
 
 # --------------------------------------------------------------------------
 # Changed levels
@@ -97,7 +101,7 @@ endif
 $(1)-layout-equiv: $(1)-$(2)-layout-equiv
 endef
 
-$(foreach revision,$(eco_revisions),$(foreach level,$(eco_levels_$(revision)), \
+$(foreach revision,$(eco_placed),$(foreach level,$(eco_levels_$(revision)), \
     $(eval $(call eco_layout_rules,$(revision),$(level)))))
 
 # --------------------------------------------------------------------------
@@ -123,7 +127,7 @@ $$($(1)_$(2)_dir)/views/$(2)_$(3).lib $$($(1)_$(2)_dir)/views/$(2)_$(3).clock \
 	    $$(call run_pnr,flow/views.tcl,$$($(1)_$(2)_dir)/views/$(3).log)
 endef
 
-$(foreach revision,$(eco_revisions),$(foreach level,$(filter-out ptf_top,$(eco_levels_$(revision))), \
+$(foreach revision,$(eco_placed),$(foreach level,$(filter-out ptf_top,$(eco_levels_$(revision))), \
     $(eval $(call eco_partition_rules,$(revision),$(level))) \
     $(foreach corner,$(view_corners),$(eval $(call eco_view_rule,$(revision),$(level),$(corner))))))
 
@@ -144,13 +148,13 @@ $$($(1)_ptf_top_dir)/final.gds: $$($(1)_ptf_top_dir)/final.def flow/top_stream.p
 	    || { tail -20 $$($(1)_ptf_top_dir)/stream.log; exit 1; }
 endef
 
-$(foreach revision,$(eco_revisions),$(eval $(call eco_top_gds_rules,$(revision))))
+$(foreach revision,$(eco_placed),$(eval $(call eco_top_gds_rules,$(revision))))
 
 # --------------------------------------------------------------------------
 # Sign-off inputs
 # --------------------------------------------------------------------------
 
-ECO_TARGETS += $(eco_revisions:%=%-layout)
+ECO_TARGETS += $(eco_placed:%=%-layout)
 
 # The revision configurations in the order of their runs: each partition
 # before the top that reads its report

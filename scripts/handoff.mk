@@ -7,7 +7,7 @@
 sdc_helper        := /opt/signoff/sdc.tcl
 
 handoff_root      := $(BUILD)/handoff
-handoff_revisions := base eco1 eco2 fast
+handoff_revisions := base eco1 eco2 eco3 fast
 handoff_corners   := SS TT FF
 handoff_sdcs      := $(sort $(wildcard constraints/ptf_top/*.sdc))
 handoff_script    := flow/handoff.tcl flow/lib/platform.tcl $(sdc_helper)
@@ -39,6 +39,8 @@ handoff_rtl_eco2     := $(BUILD)/eco2/src/rtl/top/ptf_top.sv
 handoff_source_base  := $(handoff_rtl_base)
 handoff_source_eco1  := $(BUILD)/eco1/patches.txt
 handoff_source_eco2  := $(BUILD)/eco2/patches.txt
+handoff_rtl_eco3     := $(BUILD)/eco3/src/rtl/top/ptf_top.sv
+handoff_source_eco3  := $(BUILD)/eco3/patches.txt
 
 # The 1.2 GHz grade has the eco2 function, its own layout and constraints
 handoff_rtl_fast     := $(BUILD)/fast/src/rtl/top/ptf_top.sv

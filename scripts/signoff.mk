@@ -137,7 +137,7 @@ check-power: $(cell_models)
 # Each revision is checked at its own top, with the level folders that it
 # ships. A level that it leaves alone comes from the revision before it.
 # The 1.2 GHz grade (fast) is checked in the same way at its own top.
-check_revisions := eco1 eco2 fast
+check_revisions := eco1 eco2 eco3 fast
 
 level_folder_eco1_ptf_bank  := ptf_bank
 level_folder_eco1_ptf_merge := eco1/ptf_merge
@@ -145,6 +145,9 @@ level_folder_eco1_ptf_top   := eco1/ptf_top
 level_folder_eco2_ptf_bank  := eco2/ptf_bank
 level_folder_eco2_ptf_merge := eco1/ptf_merge
 level_folder_eco2_ptf_top   := eco2/ptf_top
+level_folder_eco3_ptf_bank  := eco3/ptf_bank
+level_folder_eco3_ptf_merge := eco1/ptf_merge
+level_folder_eco3_ptf_top   := eco3/ptf_top
 level_folder_fast_ptf_bank  := fast/ptf_bank
 level_folder_fast_ptf_merge := fast/ptf_merge
 level_folder_fast_ptf_top   := fast/ptf_top
@@ -207,7 +210,7 @@ signoff:
 # The runs in order: partitions first, then the tops, then the own checks
 # of the base and of each revision. Make starts them in this order as
 # slots free up.
-signoff_partitions = $(filter-out %top %top_eco1 %top_eco2 %top_fast,$(signoff_configs))
+signoff_partitions = $(filter-out %top %top_eco1 %top_eco2 %top_eco3 %top_fast,$(signoff_configs))
 signoff_tops       = $(filter-out $(signoff_partitions),$(signoff_configs))
 signoff_runs       = $(signoff_partitions:%=signoff-%) $(signoff_tops:%=signoff-%) signoff-own-checks \
                      $(check_revisions:%=%-checks)
@@ -220,6 +223,7 @@ ifeq ($(SIGNOFF_ORDERED),1)
 signoff-ptf_top:      | signoff-ptf_bank signoff-ptf_merge
 signoff-ptf_top_eco1: | signoff-ptf_bank signoff-ptf_merge_eco1
 signoff-ptf_top_eco2: | signoff-ptf_bank_eco2 signoff-ptf_merge_eco1
+signoff-ptf_top_eco3: | signoff-ptf_bank_eco3 signoff-ptf_merge_eco1
 signoff-ptf_top_fast: | signoff-ptf_bank_fast signoff-ptf_merge_fast
 endif
 
