@@ -46,7 +46,8 @@ $(eval $(call eco_top_gds_rules,eco3))
 
 .PHONY: eco3-layout eco3-layout-equiv
 eco3-layout: $(eco3_bank_dir)/final.gds $(eco3_bank_dir)/scan_chains.txt $(BUILD)/eco3/ptf_top/final.gds \
-             $(eco3_top_files:%=$(BUILD)/eco3/ptf_top/%) $(eco3_bank_dir)/metal_only.txt
+             $(eco3_top_files:%=$(BUILD)/eco3/ptf_top/%) $(eco3_bank_dir)/metal_only.txt \
+             $(BUILD)/eco3/ptf_top/metal_only.txt
 
 # Routed netlist against the eco3 RTL
 eco3-layout-equiv: $(eco3_bank_dir)/final.v
@@ -70,6 +71,21 @@ $(eco3_bank_dir)/metal_only.txt: $(eco3_metal_inputs) scripts/metal_only.py
 	mv $@.part $@
 
 eco3-metal-check: $(eco3_bank_dir)/metal_only.txt
+	@cat $<
+
+# The top's DEF is eco2's, and its GDS differs from eco2's only inside the
+# banks, in their metal.
+eco3_top_inputs := $(eco3_start)/ptf_top/final.def $(BUILD)/eco3/ptf_top/final.def \
+                   $(eco3_start)/ptf_top/final.gds $(BUILD)/eco3/ptf_top/final.gds
+$(BUILD)/eco3/ptf_top/metal_only.txt: $(eco3_top_inputs) scripts/metal_only.py
+	python3 scripts/metal_only.py --layermap $(eco3_layer_map) \
+	    --before-def $(word 1,$(eco3_top_inputs)) --after-def $(word 2,$(eco3_top_inputs)) \
+	    --before-gds $(word 3,$(eco3_top_inputs)) --after-gds $(word 4,$(eco3_top_inputs)) \
+	    --report $@.part
+	mv $@.part $@
+
+.PHONY: eco3-top-check
+eco3-top-check: $(BUILD)/eco3/ptf_top/metal_only.txt
 	@cat $<
 
 eco3-metal-check-bad-input: $(eco3_metal_inputs) scripts/metal_only.py

@@ -113,7 +113,9 @@ for {set bit 0} {$bit < 6} {incr bit} {
         error "eco: threshold bit $bit has no driver"
     }
     lappend wanted [$input getName]
-    eco_attach $register D eco3_threshold_next_$bit
+    if {$bit < 5} {
+        eco_attach $register D eco3_threshold_next_$bit
+    }
 }
 lassign $wanted w0 w1 w2 w3 w4 w5
 
@@ -147,37 +149,24 @@ wire_spare $inv    $logic      [list A $w1 Y eco3_threshold_bit1_n]
 wire_spare $inv    $logic      [list A $w0 Y eco3_threshold_bit0_n]
 
 # Bit 5 is held low by the tie of a taken spare, the one nearest its
-# register. The other freed ties are left without a net.
+# register. The freed ties keep their nets, now without a load, so that
+# every cell stays in the netlist.
 set register [eco_instance {u_threshold.threshold[5]$_DFF_P_}]
 set best ""
 foreach tie $freed_ties {
+    set net [[eco_pin $tie L] getNet]
+    if {$net eq "NULL" || [$net getITermCount] != 1} {
+        error "eco: freed tie [$tie getName] is not alone on its net"
+    }
     set distance [eco_distance $register $tie]
     if {$best eq "" || $distance < $best_distance} {
         set best $tie
         set best_distance $distance
     }
 }
-foreach tie $freed_ties {
-    set iterm [eco_pin $tie L]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    $iterm disconnect
-    eco_touch $net
-    if {[$net getITermCount] + [$net getBTermCount] == 0} {
-        dict unset eco_touched [$net getName]
-        odb::dbNet_destroy $net
-    } else {
-        error "eco: net [$net getName] of a freed tie still has loads"
-    }
-    if {$tie eq $best} {
-        eco_attach $tie L eco3_threshold_next_5
-        puts "ECO: [$tie getName] holds threshold bit 5 low"
-    }
-}
-set driver [net_driver [$block findNet eco3_threshold_next_5]]
-if {$driver eq "NULL" || [$driver getInst] ne $best} {
-    error "eco: threshold bit 5 is not held by a tie"
-}
+set low [[eco_pin $best L] getNet]
+eco_attach $register D [$low getName]
+puts "ECO: [$best getName] holds threshold bit 5 low on [$low getName]"
 
 # --------------------------------------------------------------------------
 # Metal only
