@@ -223,6 +223,80 @@ column names the revision's run (``+test=NAME``) and its case.
      - Rounds placed by construction after the six: each write lands at a set distance from an open (1, 16, 32 and 33 batches), from a landing measured in the run, with floors on the cut opens and late sets of the placed rounds (tb/README.rst, section 7.5)
      - ``holdoff`` (SPARE clears and sets placed against the opens), with the fault of a hold-off that ignores a clear in ``ptf_merge_eco1`` and ``ptf_merge_fast``
 
+The rule of ECO 3 (specification section 10.4) had a review of the same
+kind before its RTL and bench patches: one reviewer with no part in the
+change, given the requirements and the plan of the change alone, worked the
+lock-out case, OFFSET and GAIN at their limits, LIMIT 0 and 255, a core
+reset and a configuration write in a block with the threshold limited, and
+every group masked through it. It gave the findings below. The test column
+names the case of the eco3 bench run ``+test=threshold_limit``
+(tb/README.rst, section 7.3) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F-01
+     - The plan bounded the groups that the limited threshold can keep masked at nine. Three hits a cycle on the 64 cells around the four inner group corners give every group a cell at 27 in every count cycle, so all 16 stay masked at a threshold of 4
+     - serious
+     - Bound dropped; the pattern is a limit of the rule in 10.4.3, and 10.4.2 says eco2 does the same at the default settings
+     - Corner squares
+   * - F-02
+     - With OFFSET 0 every group is above a threshold of 0 in every count cycle, so all 16 are masked and the bank passes nothing, in every revision; the plan claimed no threshold that no neighborhood can meet ends every all-masked state
+     - serious (present since the base rule)
+     - Stated as a limit in 10.4.3, with the cycle in which the masks rise
+     - OFFSET 0 at LIMIT 72
+   * - F-03
+     - The plan's lock-out table had group 5 masked in 128(k + 2) + 69 and dark groups passing from + 70. RUN is 73 in 128(k + 2) + 14, so the mask rises in + 15
+     - serious
+     - Table of 10.4.1 corrected from the model
+     - Paused hot group at the limit (mask in D + 15, dark squares stopped in D + 135 and passing from D + 136), failing on eco2
+   * - F-04
+     - The single hot cell: the plan gave a final threshold of 18 and any start in the block. The model gives 17 and only starts from 128k + 63 (from 128k + 62 the cell is masked at 2)
+     - serious
+     - 10.4.3 corrected with the threshold steps by start. The alternative rule (M taken as 0 after a block with no group above threshold) would end the case but needs a flip-flop, and none is free
+     - Single cell at the limit (starts + 63 and + 65), single cell one cycle earlier
+   * - F-05
+     - GAIN 255: the plan said an average of 25 or more limits the threshold; (255 x 25) >> 8 is 24, so 2 + 24 = 26, and 26 is needed
+     - serious
+     - Corrected to 26 or more
+     - GAIN 255 and writes while limited
+   * - F-06
+     - LIMIT 0 or 255 with the hot group of 10.2.1: no group is masked, the threshold stays at 27 and the four inner cells pass in every cycle; OFFSET 28 to 63 no longer silences a bank. The plan said neither
+     - minor
+     - Both stated in 10.4.3 and in the interface document
+     - GAIN 255 and writes while limited (LIMIT 0 and 255), OFFSET 63 from a core reset
+   * - F-07
+     - The threshold-change flag compares the wanted value and stays set while the limit acts; the plan did not say when, nor what it costs
+     - minor
+     - 10.4.4 states the conditions, that only clock gates read the flag, and that the idle power at OFFSET 28 or more is not measured
+     - Idle power check at the eco3 top (default OFFSET); idle power at OFFSET 28 or more open
+   * - F-08
+     - The plan gave no slack for the path through the limit to the threshold register
+     - minor
+     - 10.4.4 gives the routed slack
+     - Routed eco3 bank timing (runs/eco3_round.rst) and the timing checks of ``ptf_bank_eco3``
+   * - F-09
+     - Section 10 named two late changes
+     - note
+     - Section 10 lists three
+     - Specification section 10
+   * - F-10
+     - The plan's "the inner cells pass" in the lock-out case reads as every inner hit leaving the bank; at most two survivors leave a bank a cycle (section 2)
+     - note
+     - The bench checks the link against the survivors that the bank can send
+     - Paused hot group at the limit, single cell at the limit (third survivor of a cycle not sent)
+   * - F-11
+     - The plan did not say what a core reset in a block with the threshold limited does
+     - note
+     - Section 5.4 applies unchanged: the threshold returns to min(27, OFFSET) and the masks and record clear
+     - Core reset while limited
+
 2 Status
 ========
 
@@ -282,3 +356,10 @@ covered by the runs below.
        ``ptf_merge_eco1`` and ``ptf_merge_fast``. The bench, gate-level,
        coverage and mutant checks of the grade pass in run release-3
      - runs/holdoff_reach.rst, runs/release_3.rst
+   * - F-01 to F-11
+     - The eco3 bench run ``threshold_limit`` passes on the eco3 RTL with
+       every case above, and fails on the eco2 RTL in the paused hot group
+       case and the cases that depend on the limit (221 errors); the
+       single-cell, corner and OFFSET 0 cases pass on both, as the
+       specification says
+     - tb/README.rst, section 7; runs/eco3_round.rst

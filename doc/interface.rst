@@ -190,8 +190,12 @@ From eco3 on, each bank limits its threshold to 27, the largest neighborhood
 sum (specification, section 10.4). THR_NORTH and THR_SOUTH then read at most
 27 in each field, and bit 5 of each field reads 0, as does bit 5 of each
 bank's ``sts_threshold``. An OFFSET above 27 reads back as written in
-THRESHOLD, and the threshold in use is 27. No port, register address or
-reset value changes.
+THRESHOLD, and the threshold in use is 27, so a high OFFSET no longer
+silences a bank: a cell whose nine window counts are all 3 passes. With
+LIMIT 0 or 255 no group is masked, and a hot group that holds the
+threshold at 27 passes its cells that reach 27 in every cycle. OFFSET 0
+still masks every group (specification, section 10.4.3). No port, register
+address or reset value changes.
 
 4 Ring frames
 =============

@@ -801,7 +801,7 @@ four times the estimate of 140 gates. Two spare flip-flops serve the record
 there. runs/eco1_round.rst and runs/eco2_round.rst give the rounds.
 
 10.4 ECO 3, threshold limited to the largest sum
------------------------------------------------
+------------------------------------------------
 
 Section 10.2.1 ends with the one limit of the eco2 rule. A group that is
 hot late in a block in which it was never masked enters the maximum with
@@ -828,11 +828,11 @@ of each bank reads the limited value.
 The case of section 10.2.1 has the default ``OFFSET`` of 2, ``GAIN`` of 32
 and ``LIMIT`` of 72. Group 5 runs at four hits a cycle, so each of its cells
 is hit every four cycles and holds a count of 3, and its average is 511. It
-is masked early in block ``k`` and pauses from count cycle ``128k + 60``.
-Its last hit leaves the window in ``128k + 123``, and it is never masked in
-block ``k + 1``. It resumes in ``128(k + 1) + 69`` and is above the
-threshold of 2 from ``128(k + 1) + 70``. The table follows the two
-revisions from there.
+is masked early in block ``k`` and pauses from count cycle ``128k + 60``
+to ``128(k + 1) + 69``. Its last hit leaves the window in ``128k + 123``,
+and it is never masked in block ``k + 1``. It resumes in
+``128(k + 1) + 70`` and is above the threshold of 2 from that cycle. The
+table follows the two revisions from there.
 
 =============================== ============================== ==============================
 Count cycle                     eco2                           eco3
@@ -842,7 +842,8 @@ Count cycle                     eco2                           eco3
 ``128(k + 2) + 8``              ``THR`` 39, no cell above it,  ``THR`` 27, the four inner
                                 ``RUN`` of group 5 ends at 66  cells of group 5 sum 27 and
                                                                stay above it
-``128(k + 2) + 15``             No group masked                Group 5 masked, ``RUN`` 73
+``128(k + 2) + 15``             No group masked                Group 5 masked, since
+                                                               ``RUN(128(k + 2) + 14)`` is 73
 ``128(k + 3) + 8``              ``THR`` 39 or more while the   ``THR`` 2, from the seven dark
                                 group runs, nothing passes     groups and the eight neighbors
 ``128(k + 3) + 81``             As above                       Neighbors masked, as in the
@@ -867,38 +868,69 @@ the threshold through 9, 5, 3 and 2, all below 27.
 In the cascade of section 10.2.2 the limit can only lower a threshold, so
 it can keep more groups above threshold, as the eco2 rule does. A state
 with every group masked falls back to the base maximum, now limited to 27.
-A group whose inner cells all hold 3 stays above 27, so the fallback no
-longer clears every mask at once. Holding a group above 27 takes 27 counted
-hits in 64 cycles on one 3 x 3 neighborhood, about 0.42 hits a cycle, and a
-bank receives at most four hits a cycle, so at most nine groups can be held
-above 27 at once. A state with all 16 groups masked therefore still ends
-within one block of the fallback.
+A group with a cell whose whole neighborhood holds 3 stays above 27, so the
+fallback does not clear its mask. One such neighborhood can hold up to four
+groups where their corners meet, and activity of three hits a cycle can
+hold all 16 groups so (section 10.4.3). The bank then passes nothing while
+the activity lasts. At the default settings eco2 does the same for that
+pattern, with the same threshold of 4 and every mask kept.
 
 10.4.3 Limits of the rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rule leaves no threshold that every neighborhood misses, but a high
-threshold can remain where the hot group's own sums stay low. The table
-gives the cases with the default ``OFFSET``, ``GAIN`` and ``LIMIT`` unless
-it says otherwise.
+No threshold lies above the largest sum that a neighborhood can reach. A
+threshold can still lie above every sum that the present activity gives,
+where the group that raised it has a high average and low sums, and a bank
+can still have every group masked. The table gives the cases with the
+default ``OFFSET``, ``GAIN`` and ``LIMIT`` unless it says otherwise. The
+figures come from a model of sections 3 and 10 and from the bench runs of
+tb/README.rst.
 
 ======================================= ==================== ==========================================
 Case                                    Threshold            Effect
 ======================================= ==================== ==========================================
-One cell hit every cycle, the rest of   18 while it runs     Its neighborhood sums 3 and is never
-its group dark (block sum 128)                               above 18, so the group is never masked.
-                                                             Cells pass only with six or more
-                                                             neighbors at 3
-Hits on two to five cells of one        18 while they run    The sums stay at 15 or less, below 18,
-3 x 3 neighborhood, one a cycle                              with the same effect
-``GAIN`` of 255 and a group with an     27                   Cells pass only where all nine counts
-average of 25 or more whose sums stay                        are 3
+One cell hit every cycle, starting in   4 to 6, then 11 or   Its neighborhood sums 3 and is never
+count cycle ``128k + 63`` to            12, 14 or 15, 16,    above threshold again, so its group is
+``128k + 96``, the rest of its group    then 17 while it     never masked and every neighborhood of
+dark                                    runs: 6, 12, 15, 16, the bank misses 17. Started in
+                                        17 from ``+ 63``;    ``128k + 62`` or earlier, the cell is
+                                        5, 11, 14, 16, 17    masked at the threshold of 2 and leaves
+                                        from ``+ 65`` to     the maximum. Starts after ``+ 96`` were
+                                        ``+ 80``; 4, 11, 14, not worked through
+                                        16, 17 from ``+ 81``
+                                        to ``+ 96``
+Hits on two to five cells of one 3 x 3  17 while they run    The sums stay at 15 or less. The case
+neighborhood, one a cycle, once the                          needs the threshold raised by other
+threshold was raised above their sums                        activity first, since at 2 the cells are
+                                                             masked
+Three hits a cycle on the 64 cells      4                    Every group has a cell at 27 in every
+around the four inner group corners                          count cycle, so all 16 groups stay
+(rows and columns 2 to 5 and 10 to 13)                       masked and the bank passes nothing while
+                                                             the activity lasts, in eco2 as in eco3
+``OFFSET`` 0 with ``LIMIT`` 1 to 254    0                    Every group is above a threshold of 0 in
+                                                             every count cycle, so all 16 are masked
+                                                             ``LIMIT + 1`` cycles after ``OFFSET`` 0
+                                                             applies (73 at the default ``LIMIT``;
+                                                             after a core reset the reset ``OFFSET`` of
+                                                             2 applies until the refresh) and the
+                                                             bank passes nothing, in every revision
+``GAIN`` 255 and a group with an        27                   Cells pass only where all nine counts are
+average of 26 or more whose sums stay                        3
 below 27
-``LIMIT`` of 0 or 255 and a hot group   27 while it runs     No group is ever masked, so the limited
-                                                             threshold stays until the group goes
-                                                             quiet and its average decays
-``OFFSET`` above 27                     27 from reset        The limit acts from the first cycle
+``LIMIT`` 0 or 255 and the hot group    18, 26, then 27      No group is masked, so the limited
+of 10.2.1                               while it runs        threshold stays until the group goes
+                                                             quiet. The four inner cells of the hot
+                                                             group pass in every cycle, where eco2
+                                                             passes nothing
+``OFFSET`` 28 to 63                     27 from reset        A bank is no longer silenced by a high
+                                                             ``OFFSET``. Cells whose nine counts are 3
+                                                             pass, and the change flag of section
+                                                             10.4.4 stays set
 ======================================= ==================== ==========================================
+
+A rule that took ``M`` as 0 after a block in which no group was above
+threshold would end the first two cases, but it needs a flip-flop, and both
+spare flip-flops of the bank went to ECO 2.
 
 10.4.4 Implementation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -909,9 +941,15 @@ metal and via layers alone, on the routed eco2 bank, with no cell added,
 removed, moved or resized and every layer below the first metal unchanged.
 The flag that marks a threshold change compares the wanted value, before
 the limit, because the spare gates lie about 60 um from the threshold
-logic and the compare path has no slack for two such wires. While the limit
-acts, the flag therefore stays set and the neighborhood flags reload every
-cycle, which costs power only.
+logic and the compare path has no slack for two such wires. The path
+through the limit to the register's input has 26.9 ps of setup slack at SS
+in the routed bank. Every change of the limited threshold is also a change
+of the wanted value, so the flag never misses one. While the limit acts,
+the flag stays set. It only enables the clock gates of the neighborhood's
+pass flags and mask copies, which then reload every cycle with the values
+that they already hold, so this costs power only. RUN, the masks and the
+mask record do not read it. With ``OFFSET`` of 28 or more the flag stays set in an idle
+bank too, and the idle power of section 9 is then not met by measurement.
 
 11 Test plan
 ============
