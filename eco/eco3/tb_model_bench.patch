@@ -194,7 +194,7 @@
      if (!probe_opened(ts + 16'd200, 1))
        fail("10.2.1", "pair opened no event once the late hot group had left the maximum");
      hot_group_on = 0;
-@@ -2777,6 +2784,643 @@
+@@ -2777,6 +2784,657 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -756,10 +756,24 @@
 +
 +    limit_clean_start();
 +    hot_setting(7'h02, 16'h0000);
-+    inner = '{cell_at(5, 5), cell_at(5, 6), cell_at(6, 5), cell_at(6, 6)};
-+    outer = '{cell_at(4, 5), cell_at(4, 6), cell_at(5, 4), cell_at(6, 4), cell_at(7, 5), cell_at(7, 6),
-+              cell_at(5, 7), cell_at(6, 7), cell_at(4, 4), cell_at(4, 7), cell_at(7, 4), cell_at(7, 7),
-+              cell_at(4, 4), cell_at(4, 7), cell_at(7, 4), cell_at(7, 7)};
++    // One element at a time: Verilator 5.046 fills only the first element
++    // of an assignment pattern whose elements are function calls
++    inner[0] = cell_at(5, 5);
++    inner[1] = cell_at(5, 6);
++    inner[2] = cell_at(6, 5);
++    inner[3] = cell_at(6, 6);
++    outer[0] = cell_at(4, 5);
++    outer[1] = cell_at(4, 6);
++    outer[2] = cell_at(5, 4);
++    outer[3] = cell_at(6, 4);
++    outer[4] = cell_at(7, 5);
++    outer[5] = cell_at(7, 6);
++    outer[6] = cell_at(5, 7);
++    outer[7] = cell_at(6, 7);
++    for (int corner = 0; corner < 8; corner++)
++      outer[8 + corner] = cell_at((corner % 4 < 2) ? 4 : 7, (corner % 2 == 0) ? 4 : 7);
++    if (inner[3] != cell_at(6, 6) || outer[15] != cell_at(7, 7))
++      fail("bench", "hot group cell list not filled");
 +
 +    // Pattern, with two probes where lane 3 carries an edge cell first
 +    start = model.cycle + 4;
@@ -838,7 +852,7 @@
    // Registers, time base and writes during traffic
    // ------------------------------------------------------------------------
  
-@@ -2910,7 +3554,7 @@
+@@ -2910,7 +3568,7 @@
      @(run_start);
      case (test_name)
        "workload", "idle", "core_reset", "ring_reset", "burst", "trigger", "link", "filter", "config",
@@ -847,7 +861,7 @@
        default: begin
          fail("8", $sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3005,5 +3649,13 @@
+@@ -3005,5 +3663,13 @@
        finish_run();
      end
    end
