@@ -497,6 +497,12 @@ from repair. The spare flip-flops stay unprotected, because the clock tree
 builder refuses a protected sink, and they are in no scan chain. The
 instances are named ``spare_threshold_*`` and ``spare_trigger_*``.
 
+The late changes have used these spares: ECO 1 took the two flip-flops of
+the merge, ECO 2 the two of the bank, and ECO 3 13 of the bank's 18 gates
+(all four NAND2x1, one NOR2x1, three INVx2, both BUFx2, both AO22x1 and one
+AOI22x1). Three NOR2x1, one INVx2 and one AOI22x1 stay free in the bank,
+with the 18 gates of the merge.
+
 8.4 Planned size
 ----------------
 
@@ -777,8 +783,10 @@ function the revision's synthesis changed, rewires a base net through one
 new gate where that suffices, copies the rest from the synthesis, and
 removes the gates left without load. The new cells are placed with every
 base cell locked, and the touched nets are routed again. The table gives
-the changes as the sign-off command's frozen check counts them in run
-rev-1, with the slack of the path that each change touches.
+the changes as the sign-off command's frozen check counts them, in run
+rev-1 for eco1 and eco2 and in run so-eco3-2 for eco3, with the slack of the
+path that each change touches in the routed flow reports. ECO 3 is a
+metal-only stage on the routed eco2 bank (section 10.4.4).
 
 ============ ======= ======= ======= ====================== ======================
 Level        Added   Removed Moved   Path                   Setup at SS, base to
@@ -790,6 +798,9 @@ ptf_top      17      6       0       (status bit only)      68.7 to 69.3 ps, wor
 (eco1)                                                      path of the top
 ptf_bank     611     243     0       ``average_q`` to       42.2 to 71.2 ps
 (eco2)                               ``quarter_q``
+ptf_bank     0       0       0       ``scaled_q`` through   131.1 to 27.1 ps (eco2
+(eco3)                               the limit to           to eco3)
+                                     ``threshold``
 ============ ======= ======= ======= ====================== ======================
 
 In the merge the restart out of ``IDLE`` moves from one base gate to a new
