@@ -81,12 +81,12 @@ register that the core reset sets, so each ``scan_out`` is known after reset.
 6 Revisions
 ===========
 
-The block ships in four builds: the base design, the functional revisions
-eco1 and eco2 (specification, section 10), and the 1.2 GHz grade of eco2.
-Each revision is a script on the routed databases of the build before it,
-so the clock tree, power grid, outline, pins and pin order are those of the
-base. The grade keeps the outline, pins and grid, so one floorplan and grid
-above the block serve all four. The table gives the folder under ``build/``
+The block ships in five builds: the base design, the functional revisions
+eco1, eco2 and eco3 (specification, section 10), and the 1.2 GHz grade of
+eco2. Each revision is a script on the routed databases of the build before
+it, so the clock tree, power grid, outline, pins and pin order are those of
+the base. The grade keeps the outline, pins and grid, so one floorplan and
+grid above the block serve all five. The table gives the folder under ``build/``
 from which each build takes each level.
 
 ========== ==================== ==================== ====================
@@ -95,12 +95,23 @@ Build      ``ptf_bank``         ``ptf_merge``        ``ptf_top``
 base       ``ptf_bank/``        ``ptf_merge/``       ``ptf_top/``
 eco1       ``ptf_bank/``        ``eco1/ptf_merge/``  ``eco1/ptf_top/``
 eco2       ``eco2/ptf_bank/``   ``eco1/ptf_merge/``  ``eco2/ptf_top/``
+eco3       ``eco3/ptf_bank/``   ``eco1/ptf_merge/``  ``eco3/ptf_top/``
 fast       ``fast/ptf_bank/``   ``fast/ptf_merge/``  ``fast/ptf_top/``
 ========== ==================== ==================== ====================
 
 The eco2 top contains the logic of the eco1 top, read with the eco2 bank
-views, and all four bank instances are the eco2 bank. The patched RTL of a
-revision lies in ``build/eco1/src/`` or ``build/eco2/src/``.
+views, and all four bank instances are the eco2 bank. The eco3 top is the
+routed eco2 top, unchanged, read with the eco3 bank views and merged with
+the eco3 bank GDS. The patched RTL of a revision lies in
+``build/REVISION/src/``.
+
+Revision eco3 is a metal-only change of the eco2 bank: it connects 13
+spare gates that stand placed in every bank of eco2 and changes only the
+metal and via layers M2 to M6 and V1 to V5 against eco2. Every layer below
+M1, and M1 itself, is equal, and no cell is added, removed, moved or
+resized (runs/eco3_round.rst). The abstract of the bank and of the top is
+that of eco2 byte for byte; the bank's timing models differ slightly, and
+so do the top's.
 
 No revision adds, removes or moves a port. The differences at the
 registers are listed below, with the section of the specification that
@@ -123,6 +134,12 @@ Threshold maximum           Over all 16 groups         As base                  
                                                                                   masked (section 10.2)
 =========================== ========================== ========================== ==========================
 
+Revision eco3 has the registers and maximum of eco2, and limits the
+threshold to 27, the largest neighborhood sum (section 10.4): THR_NORTH and
+THR_SOUTH read at most 27 in each field, and an OFFSET above 27 reads back
+as written but acts as 27 (interface document, section 3). Wherever the
+eco2 threshold is 27 or less, eco3 behaves as eco2 at every port.
+
 The 1.2 GHz grade (build ``fast``) has the function of eco2 and runs ``clk``
 at 833.3 ps (specification, section 12). It is laid out again from the eco2
 RTL, so its cells, clock tree and wires differ from eco2, but its ports, pin
@@ -143,10 +160,10 @@ the share of time spent in hold-offs, and a single read says little.
 ================
 
 The integrator receives ``ptf_top`` of each build as one hard block whose GDS
-contains the partitions. ``make handoff`` writes the views of the four
+contains the partitions. ``make handoff`` writes the views of the five
 routed tops to ``build/handoff/base/``, ``build/handoff/eco1/``,
-``build/handoff/eco2/`` and ``build/handoff/fast/``, with the same file names
-in each. The grade's SDC files are its own, from ``constraints/fast/ptf_top/``. Each timing model
+``build/handoff/eco2/``, ``build/handoff/eco3/`` and ``build/handoff/fast/``,
+with the same file names in each. The grade's SDC files are its own, from ``constraints/fast/ptf_top/``. Each timing model
 is written in a session with only its own corner loaded, from the functional
 SDC without its ``set_driving_cell`` lines, and the partitions inside it are
 timed by the views of its own build. The files of a folder are listed below.
@@ -192,6 +209,9 @@ eco1    ``handoff-eco1`` ``build/eco1/src/rtl/top/ptf_top.sv`` ``signoff/ptf_ban
 eco2    ``handoff-eco2`` ``build/eco2/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_eco2.toml``,  ``eco2-checks``
                                                                ``ptf_merge_eco1.toml``,
                                                                ``ptf_top_eco2.toml``
+eco3    ``handoff-eco3`` ``build/eco3/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_eco3.toml``,  ``eco3-checks``
+                                                               ``ptf_merge_eco1.toml``,
+                                                               ``ptf_top_eco3.toml``
 fast    ``handoff-fast`` ``build/fast/src/rtl/top/ptf_top.sv`` ``signoff/ptf_bank_fast.toml``,  ``fast-checks``
                                                                ``ptf_merge_fast.toml``,
                                                                ``ptf_top_fast.toml``
@@ -201,7 +221,7 @@ A hand-off check fails unless every file is present and not empty, the pins
 of the abstract and of each model equal the port bits of the build's own RTL
 top (563 in each build), the abstract carries both supply pins on M7, and
 every file that an SDC sources lies beside it. ``make handoff`` passes only
-when the checks of all four builds pass, and ``make -k handoff`` gives the
+when the checks of all five builds pass, and ``make -k handoff`` gives the
 verdict of each build in one call. ``make handoff-as-built`` takes the
 routed databases as they stand and redoes no stage, even one whose inputs
 have changed since it ran. ``make handoff-bad-input`` runs the check of each

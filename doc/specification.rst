@@ -953,10 +953,12 @@ removed, moved or resized and every layer below the first metal unchanged.
 The flag that marks a threshold change compares the wanted value, before
 the limit, because the spare gates lie about 60 um from the threshold
 logic and the compare path has no slack for two such wires. The path
-through the limit to the register's input has 26.9 ps of setup slack at SS
-in the routed bank. Every change of the limited threshold is also a change
-of the wanted value, so the flag never misses one. While the limit acts,
-the flag stays set. It only enables the clock gates of the neighborhood's
+through the limit to the register's input has 27.1 ps of setup slack at SS
+in the routed bank's flow report (runs/eco3_round.rst), and the
+sign-off timing of the bank, 32.4 ps at its worst, has it above that.
+Every change of the limited threshold is also a change of the wanted
+value, so the flag never misses one. While the limit acts, the flag stays
+set. It only enables the clock gates of the neighborhood's
 pass flags and mask copies, which then reload every cycle with the values
 that they already hold, so this costs power only. RUN, the masks and the
 mask record do not read it. With ``OFFSET`` of 28 or more the flag stays set in an idle

@@ -117,3 +117,5 @@ release-3,ptf_top_eco2,6099e0a,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_3.r
 release-3,ptf_bank_fast,6099e0a,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_3.rst
 release-3,ptf_merge_fast,6099e0a,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_3.rst
 release-3,ptf_top_fast,6099e0a,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_3.rst
+eco3-2,ptf_bank_eco3,d71f334,eco_route,27.1,0.0,6.6,0,0,4738.8,47.02,eco3_round.rst
+so-eco3-2,ptf_bank_eco3,2992485,signoff,32.4,0.0,7.4,0,0,4738.8,47.02,eco3_round.rst

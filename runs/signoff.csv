@@ -35,6 +35,24 @@ ptf_bank_eco2,setup_slack_ns,0.032468
 ptf_bank_eco2,synth_cells,24101
 ptf_bank_eco2,timed_endpoints,40650
 ptf_bank_eco2,wire_length_um,175175
+ptf_bank_eco3,bench_cycles,2400
+ptf_bank_eco3,bench_hits_per_cycle,16
+ptf_bank_eco3,bench_idle_end_ns,6319
+ptf_bank_eco3,bench_idle_start_ns,985
+ptf_bank_eco3,bench_workload_end_ns,3888
+ptf_bank_eco3,bench_workload_start_ns,1754
+ptf_bank_eco3,cell_area_um2,4738.81
+ptf_bank_eco3,core_area_um2,13204.1
+ptf_bank_eco3,die_area_um2,13435.1
+ptf_bank_eco3,excepted_endpoints,0
+ptf_bank_eco3,exceptions,2
+ptf_bank_eco3,hold_slack_ns,0.007403
+ptf_bank_eco3,period_ns,0.8889
+ptf_bank_eco3,power_mw,52.9836
+ptf_bank_eco3,setup_slack_ns,0.032435
+ptf_bank_eco3,synth_cells,24149
+ptf_bank_eco3,timed_endpoints,40647
+ptf_bank_eco3,wire_length_um,175769
 ptf_bank_fast,bench_cycles,2400
 ptf_bank_fast,bench_hits_per_cycle,16
 ptf_bank_fast,bench_idle_end_ns,5971
@@ -164,6 +182,25 @@ ptf_top_eco2,setup_slack_ns,0.069316
 ptf_top_eco2,synth_cells,2201
 ptf_top_eco2,timed_endpoints,7790
 ptf_top_eco2,wire_length_um,112415
+ptf_top_eco3,bench_cycles,2400
+ptf_top_eco3,bench_hits_per_cycle,16
+ptf_top_eco3,bench_idle_end_ns,6319
+ptf_top_eco3,bench_idle_start_ns,985
+ptf_top_eco3,bench_workload_end_ns,3888
+ptf_top_eco3,bench_workload_start_ns,1754
+ptf_top_eco3,cell_area_um2,531.908
+ptf_top_eco3,core_area_um2,84073.8
+ptf_top_eco3,die_area_um2,85266.8
+ptf_top_eco3,excepted_endpoints,1096
+ptf_top_eco3,exceptions,10
+ptf_top_eco3,hold_slack_ns,0.011539
+ptf_top_eco3,max_delays_ns,0.8889
+ptf_top_eco3,period_ns,0.8889
+ptf_top_eco3,power_mw,230.682
+ptf_top_eco3,setup_slack_ns,0.069316
+ptf_top_eco3,synth_cells,2201
+ptf_top_eco3,timed_endpoints,7790
+ptf_top_eco3,wire_length_um,112415
 ptf_top_fast,bench_cycles,2400
 ptf_top_fast,bench_hits_per_cycle,16
 ptf_top_fast,bench_idle_end_ns,5971
