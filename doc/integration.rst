@@ -230,10 +230,34 @@ build on a copy of its folder without the FF model and the helper, and with
 reported for every build.
 
 The sign-off verdicts of every configuration are given in the README, from
-run release-3 at commit 6099e0a.
+run release-4 at commit 6aef606.
 
 8 Release notes
 ===============
+
+Release 1.3 is commit 6aef606. It adds revision eco3 (build ``eco3``) and
+keeps the other four builds as they were: the routed DEF of every level of
+the base, eco1, eco2 and the grade equals the one that commit 6099e0a
+(release 1.2) builds, byte for byte (run release-4, runs/release_4.rst).
+The table lists what the release brings.
+
+========== ========================================================================
+Build      Content
+========== ========================================================================
+base       As in release 1.2
+eco1, eco2 As in release 1.2
+fast       As in release 1.2, with the eco2 rule
+eco3       eco2 with the bank's threshold limited to 27, the largest
+           neighborhood sum (specification 10.4), which ends the lock-out that
+           the eco2 rule still allows. A metal-only change of the eco2 bank:
+           13 spare gates connected, masks M2 to M6 and V1 to V5 changed, every
+           layer below M1 and M1 itself equal to eco2, the bank's and the top's
+           abstracts equal to eco2's. The merge is eco1's and the top is eco2's.
+           Signed off with the release bars in run release-4
+========== ========================================================================
+
+The 1.2 GHz grade keeps the eco2 rule and its lock-out case (specification
+10.2.1); it is listed open in the README.
 
 Release 1.2 is commit 6099e0a. It signs off the 1.2 GHz grade (build
 ``fast``) and changes no design, constraint or layout: the routed DEF of

@@ -119,3 +119,15 @@ release-3,ptf_merge_fast,6099e0a,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_3
 release-3,ptf_top_fast,6099e0a,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_3.rst
 eco3-2,ptf_bank_eco3,d71f334,eco_route,27.1,0.0,6.6,0,0,4738.8,47.02,eco3_round.rst
 so-eco3-2,ptf_bank_eco3,2992485,signoff,32.4,0.0,7.4,0,0,4738.8,47.02,eco3_round.rst
+release-4,ptf_bank,6aef606,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,release_4.rst
+release-4,ptf_merge,6aef606,signoff,30.6,0.0,9.9,0,0,3995.5,49.32,release_4.rst
+release-4,ptf_top,6aef606,signoff,68.7,0.0,11.5,0,0,530.4,78.54,release_4.rst
+release-4,ptf_merge_eco1,6aef606,signoff,31.3,0.0,9.3,0,0,3998.1,49.35,release_4.rst
+release-4,ptf_top_eco1,6aef606,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_4.rst
+release-4,ptf_bank_eco2,6aef606,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,release_4.rst
+release-4,ptf_top_eco2,6aef606,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_4.rst
+release-4,ptf_bank_eco3,6aef606,signoff,32.4,0.0,7.4,0,0,4738.8,47.02,release_4.rst
+release-4,ptf_top_eco3,6aef606,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_4.rst
+release-4,ptf_bank_fast,6aef606,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_4.rst
+release-4,ptf_merge_fast,6aef606,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_4.rst
+release-4,ptf_top_fast,6aef606,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_4.rst
