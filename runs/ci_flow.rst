@@ -213,3 +213,6 @@ scan paths themselves are covered only by the scan shift simulation.
 
 A clean clone of 55b8858 (release 1.2 with its records) passed ``.ci/run``
 with an empty HOME in 758 s (12.6 minutes), alone on the machine.
+
+A clean clone of 7d19071 (release 1.3 with its records) passed ``.ci/run``
+with an empty HOME in 731 s (12.2 minutes), alone on the machine.
