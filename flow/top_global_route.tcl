@@ -19,12 +19,18 @@ if {[info exists ::env(TOP_PNR_HOOK)]} {
 
 # Over the partitions only M7 is free, and its supply straps already count
 # as blocked, so it keeps back as little as the partitions' M6. A grade's
-# settings may name another share for M2.
+# settings may name other shares for M2 and M4, the horizontal layers of
+# the channels between the banks.
 if {![info exists m2_route_adjustment]} {
     set m2_route_adjustment 0.25
 }
+if {![info exists m4_route_adjustment]} {
+    set m4_route_adjustment 0.25
+}
 set_global_routing_layer_adjustment M2 $m2_route_adjustment
-set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 $m4_route_adjustment
+set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 
 # --------------------------------------------------------------------------

@@ -2,13 +2,17 @@
 # eco.mk  Revision sources, synthesis and equivalence
 # ==========================================================================
 
-# eco1 changes the merge and the top. eco2 starts from eco1 and changes the
-# bank and the top. eco3 starts from eco2 and changes the bank alone, by
-# metal; its top is eco2's with the new bank. The base tree stays as it is,
-# and each revision is a patched copy of it.
-eco_revisions   := eco1 eco2 eco3
+# fix1 changes the merge alone, and the base ships with it; its top is the
+# base top with the new merge. eco1 starts from fix1 and changes the merge
+# and the top. eco2 starts from eco1 and changes the bank and the top. eco3
+# starts from eco2 and changes the bank alone, by metal; its top is eco2's
+# with the new bank. The base tree stays as it is, and each revision is a
+# patched copy of it.
+eco_revisions   := fix1 eco1 eco2 eco3
+eco_parent_eco1 := fix1
 eco_parent_eco2 := eco1
 eco_parent_eco3 := eco2
+eco_levels_fix1 := ptf_merge
 eco_levels_eco1 := ptf_merge ptf_top
 eco_levels_eco2 := ptf_bank ptf_top
 eco_levels_eco3 := ptf_bank ptf_top
@@ -110,6 +114,9 @@ endef
 
 $(foreach revision,$(eco_revisions),$(foreach level,$(eco_levels_$(revision)), \
     $(eval $(call eco_design_rules,$(revision),$(level)))))
+
+# The fix1 top keeps the base RTL, and its bench is the patched one.
+$(eval $(call eco_design_rules,fix1,ptf_top))
 
 # --------------------------------------------------------------------------
 # Synthesis

@@ -5,14 +5,26 @@
 # Each changed level starts from the routed database of the revision
 # before it, and a level that a revision leaves alone is copied from
 # there, so that every revision folder holds all three levels.
-eco_start_eco1 := $(BUILD)
+eco_start_fix1 := $(BUILD)
+eco_start_eco1 := $(BUILD)/fix1
 eco_start_eco2 := $(BUILD)/eco1
+eco_kept_fix1  := ptf_bank
 eco_kept_eco1  := ptf_bank
 eco_kept_eco2  := ptf_merge
 
 # The revisions laid out by a placed change. eco3 is metal-only and has
 # rules of its own (scripts/eco3.mk).
-eco_placed := eco1 eco2
+eco_placed := fix1 eco1 eco2
+
+# The fix1 top is the base top, with its GDS merged again with the new
+# merge.
+fix1_ptf_top_dir := $(BUILD)/fix1/ptf_top
+fix1_top_files   := final.odb final.def final.v final.spef scan_chains.txt
+$(fix1_top_files:%=$(fix1_ptf_top_dir)/%): $(fix1_ptf_top_dir)/%: $(BUILD)/ptf_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+fix1-layout: $(fix1_top_files:%=$(fix1_ptf_top_dir)/%) $(fix1_ptf_top_dir)/final.gds
 
 eco_kept_files = final.odb final.def final.v final.spef final.gds scan_chains.txt \
                   views/$(1).lef views/$(1).v $(foreach corner,$(view_corners),views/$(1)_$(corner).lib views/$(1)_$(corner).clock)

@@ -24,9 +24,10 @@ handoff_files     := ptf_top.gds ptf_top.lef ptf_top.v ptf_top.spef \
 
 # The revisions' level folders are those that their own checks read
 # (signoff.mk), so that the hand-off and the checks cannot part.
-level_folder_base_ptf_bank  := ptf_bank
-level_folder_base_ptf_merge := ptf_merge
-level_folder_base_ptf_top   := ptf_top
+# The base ships with fix1.
+level_folder_base_ptf_bank  := $(level_folder_fix1_ptf_bank)
+level_folder_base_ptf_merge := $(level_folder_fix1_ptf_merge)
+level_folder_base_ptf_top   := $(level_folder_fix1_ptf_top)
 
 # $(call handoff_level,REVISION,LEVEL)
 handoff_level = $(BUILD)/$(or $(level_folder_$(1)_$(2)),$(error no folder of $(2) in revision $(1)))
@@ -36,7 +37,7 @@ handoff_level = $(BUILD)/$(or $(level_folder_$(1)_$(2)),$(error no folder of $(2
 handoff_rtl_base     := rtl/top/ptf_top.sv
 handoff_rtl_eco1     := $(BUILD)/eco1/src/rtl/top/ptf_top.sv
 handoff_rtl_eco2     := $(BUILD)/eco2/src/rtl/top/ptf_top.sv
-handoff_source_base  := $(handoff_rtl_base)
+handoff_source_base  := $(BUILD)/fix1/patches.txt
 handoff_source_eco1  := $(BUILD)/eco1/patches.txt
 handoff_source_eco2  := $(BUILD)/eco2/patches.txt
 handoff_rtl_eco3     := $(BUILD)/eco3/src/rtl/top/ptf_top.sv

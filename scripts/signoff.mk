@@ -136,9 +136,13 @@ check-power: $(cell_models)
 
 # Each revision is checked at its own top, with the level folders that it
 # ships. A level that it leaves alone comes from the revision before it.
-# The 1.2 GHz grade (fast) is checked in the same way at its own top.
-check_revisions := eco1 eco2 eco3 fast
+# The base ships with fix1, so its checks are those of fix1. The 1.2 GHz
+# grade (fast) is checked in the same way at its own top.
+check_revisions := fix1 eco1 eco2 eco3 fast
 
+level_folder_fix1_ptf_bank  := ptf_bank
+level_folder_fix1_ptf_merge := fix1/ptf_merge
+level_folder_fix1_ptf_top   := fix1/ptf_top
 level_folder_eco1_ptf_bank  := ptf_bank
 level_folder_eco1_ptf_merge := eco1/ptf_merge
 level_folder_eco1_ptf_top   := eco1/ptf_top
@@ -208,12 +212,11 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The runs in order: partitions first, then the tops, then the own checks
-# of the base and of each revision. Make starts them in this order as
-# slots free up.
+# of each revision, fix1 standing for the base. Make starts them in this
+# order as slots free up.
 signoff_partitions = $(filter-out %top %top_eco1 %top_eco2 %top_eco3 %top_fast,$(signoff_configs))
 signoff_tops       = $(filter-out $(signoff_partitions),$(signoff_configs))
-signoff_runs       = $(signoff_partitions:%=signoff-%) $(signoff_tops:%=signoff-%) signoff-own-checks \
-                     $(check_revisions:%=%-checks)
+signoff_runs       = $(signoff_partitions:%=signoff-%) $(signoff_tops:%=signoff-%) $(check_revisions:%=%-checks)
 
 # A top's run starts once its partitions' runs have ended. Only the
 # ordered call sets these, so that a top can still be run alone. A failed
@@ -227,6 +230,7 @@ signoff-ptf_top_eco3: | signoff-ptf_bank_eco3 signoff-ptf_merge_eco1
 signoff-ptf_top_fast: | signoff-ptf_bank_fast signoff-ptf_merge_fast
 endif
 
+# The own checks of the base tree alone, which ships only as fix1
 signoff-own-checks:
 	-$(MAKE) --no-print-directory -j1 -k own-checks
 
@@ -252,7 +256,7 @@ $(signoff_runnable:%=signoff-%): signoff-%:
 own_steps     = $(signoff_levels:%=scan_%) xcheck_rtl xcheck_netlist \
                 $(timing_modes:%=flat_timing_%) clock_balance \
                 $(signoff_levels:%=targets_%) power
-summary_steps = build $(signoff_configs:%=signoff_%) $(own_steps) \
+summary_steps = build $(signoff_configs:%=signoff_%) \
                 $(foreach revision,$(check_revisions),$(own_steps:%=$(revision)_%))
 
 signoff-summary:

@@ -3,12 +3,12 @@
 # ==========================================================================
 
 include = "signoff/ptf_merge.limits.toml"
-design  = "designs/ptf_merge.json"
+design  = "build/fix1/designs/ptf_merge.json"
 
 [files]
-synth = "build/ptf_merge/synth.v"
-def   = "build/ptf_merge/final.def"
-gds   = "build/ptf_merge/final.gds"
+synth = "build/fix1/ptf_merge/synth.v"
+def   = "build/fix1/ptf_merge/final.def"
+gds   = "build/fix1/ptf_merge/final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -141,3 +141,24 @@ driver    = "BUFx4_ASAP7_75t_R"
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
+
+# --------------------------------------------------------------------------
+# Fix 1 on the routed base
+# --------------------------------------------------------------------------
+
+[frozen]
+start  = "build/ptf_merge/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_trigger.held_age*", "u_trigger.first_late*"]
+reason = "the nine flip-flops of fix 1, the held first's age count and late flag, join an existing leaf of the free clock beside the trigger state"
+
+[[goal]]
+figure = "cells_moved"
+max    = 200
+
+# A merge whose late flag is never set reads a photon that comes 2**15
+# units or more after a long-held first as earlier than it, and must fail
+# the wide-window cases of the trigger run.
+[[fault]]
+patch = "tests/faults/late_reading_off_fix1.patch"
+fails = "bench:run/test=trigger"

@@ -139,7 +139,7 @@ load_ff   = 4
 # The change is a script on the routed database below, which keeps the
 # clock tree, the ports, the pins and the outline.
 [frozen]
-start  = "build/ptf_merge/final.def"
+start  = "build/fix1/ptf_merge/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_trigger.holdoff*", "spare_trigger_18", "spare_trigger_19", "trig_count*"]
 reason = "the six hold-off flip-flops of ECO 1 join existing leaves of the free clock beside the trigger state, two of them the spare flip-flops spare_trigger_18 and 19, and trig_count[0] to [2] take the names that the revision's synthesis gives them"

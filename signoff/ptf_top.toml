@@ -3,12 +3,12 @@
 # ==========================================================================
 
 include = "signoff/ptf_top.limits.toml"
-design  = "design.json"
+design  = "build/fix1/design.json"
 
 [files]
 synth = "build/ptf_top/synth.v"
-def   = "build/ptf_top/final.def"
-gds   = "build/ptf_top/final.gds"
+def   = "build/fix1/ptf_top/final.def"
+gds   = "build/fix1/ptf_top/final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
@@ -38,9 +38,9 @@ lib  = { slow = "build/ptf_bank/views/ptf_bank_SS.lib", typical = "build/ptf_ban
 
 [[macro]]
 name = "ptf_merge"
-lef  = "build/ptf_merge/views/ptf_merge.lef"
-gds  = "build/ptf_merge/final.gds"
-lib  = { slow = "build/ptf_merge/views/ptf_merge_SS.lib", typical = "build/ptf_merge/views/ptf_merge_TT.lib", fast = "build/ptf_merge/views/ptf_merge_FF.lib" }
+lef  = "build/fix1/ptf_merge/views/ptf_merge.lef"
+gds  = "build/fix1/ptf_merge/final.gds"
+lib  = { slow = "build/fix1/ptf_merge/views/ptf_merge_SS.lib", typical = "build/fix1/ptf_merge/views/ptf_merge_TT.lib", fast = "build/fix1/ptf_merge/views/ptf_merge_FF.lib" }
 
 # The kit's own model of the register file has the wrong ports
 [[macro]]

@@ -10,8 +10,12 @@
 # one track over capacity after repair, each with free tracks (run
 # grade-3). A lower placement density (0.36) moved the overflow but left
 # one edge (run grade-4). M2 carries 8% of its capacity over the top, so
-# it keeps a fifth back here.
+# it keeps a fifth back here. With fix 1 in the merge the same channel,
+# at x = 224.6 and 267.9 um and y = 111 um, left one M2 and one M4 edge one
+# track over (run fix1-grade-1). M4 carries 12% of its capacity over the
+# top, and keeps a fifth back too.
 set m2_route_adjustment 0.20
+set m4_route_adjustment 0.20
 
 # Pins: those of the eco2 layout, so that the grade replaces it in place
 set pin_list [file join [file dirname [info script]] ptf_top.pins]
