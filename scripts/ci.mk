@@ -13,6 +13,7 @@ CI_TOP_JOBS       ?= 8
 CI_PARTITION_JOBS ?= 2
 CI_LATE_JOBS      ?= 4
 CI_GRADE_JOBS     ?= 2
+CI_REVISION_JOBS  ?= 2
 
 # Function checks of each level, with the bench of the top. The top's
 # mutants are drawn over every module of the design, the partitions' RTL
@@ -35,15 +36,21 @@ ci_step = @mkdir -p $(CI_DIR); start=$$(date +%s); \
 # Order
 # --------------------------------------------------------------------------
 
-.PHONY: ci ci-steps ci-top ci-partition-ptf_bank ci-partition-ptf_merge
+.PHONY: ci ci-steps ci-sources ci-top ci-partition-ptf_bank ci-partition-ptf_merge
 
-# make -j 4 here gives the four sequences below their own jobs, whatever
-# the caller passed.
+# The patched sources come first, since the base's merge and top are
+# checked on the fix1 copy and each revision on its own. make -j 5 then
+# gives the five sequences below their own jobs, whatever the caller
+# passed.
 ci:
-	@$(MAKE) --no-print-directory -j 4 -Otarget ci-steps
+	@$(MAKE) --no-print-directory ci-sources
+	@$(MAKE) --no-print-directory -j 5 -Otarget ci-steps
 	@echo "ci: every step passed"
 
-ci-steps: ci-function-ptf_top ci-top ci-grade
+ci-steps: ci-function-ptf_top ci-top ci-grade ci-revisions
+
+ci-sources:
+	$(call ci_step,sources,$(MAKE) --no-print-directory $(eco_revisions:%=%-designs) fast-designs)
 
 # Each early check pulls in the layout steps before it.
 ci-partition-ptf_bank ci-partition-ptf_merge: ci-partition-%:
@@ -62,6 +69,18 @@ ci-function: $(ci_levels:%=ci-function-%)
 
 $(ci_levels:%=ci-function-%): ci-function-%:
 	$(call ci_step,function_$*,signoff run -j $(ci_jobs_$*) signoff/$*.toml --only $(ci_checks_$*) \
+	    --out $(CI_DIR)/function_$*)
+
+# The top of each revision and of the 1.2 GHz grade, with its own RTL and
+# bench, one after another. Their mutants and coverage run in make signoff.
+ci_revision_tops := ptf_top_eco1 ptf_top_eco2 ptf_top_eco3 ptf_top_fast
+
+.PHONY: ci-revisions $(ci_revision_tops:%=ci-function-%)
+ci-revisions:
+	@$(foreach config,$(ci_revision_tops),$(MAKE) --no-print-directory ci-function-$(config) &&) true
+
+$(ci_revision_tops:%=ci-function-%): ci-function-%:
+	$(call ci_step,function_$*,signoff run -j $(CI_REVISION_JOBS) signoff/$*.toml --only lock,design,bench \
 	    --out $(CI_DIR)/function_$*)
 
 # --------------------------------------------------------------------------

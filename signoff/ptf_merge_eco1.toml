@@ -141,8 +141,11 @@ load_ff   = 4
 [frozen]
 start  = "build/fix1/ptf_merge/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_trigger.holdoff*", "spare_trigger_18", "spare_trigger_19", "trig_count*"]
-reason = "the six hold-off flip-flops of ECO 1 join existing leaves of the free clock beside the trigger state, two of them the spare flip-flops spare_trigger_18 and 19, and trig_count[0] to [2] take the names that the revision's synthesis gives them"
+except = ["u_trigger.holdoff*", "spare_trigger_18", "spare_trigger_19",
+          "trig_count[0]$_SDFF_PP1_", "trig_count[0]$_DFF_P_",
+          "trig_count[1]$_SDFF_PP0_", "trig_count[1]$_DFF_P_",
+          "trig_count[2]$_SDFF_PP0_", "trig_count[2]$_DFF_P_"]
+reason = "the six hold-off flip-flops of ECO 1 join existing leaves of the free clock beside the trigger state, two of them the spare flip-flops spare_trigger_18 and 19, and trig_count[0] to [2] take the names that the revision's synthesis gives them (trig_count[3] keeps its name and stays held)"
 
 [[goal]]
 figure = "cells_moved"
