@@ -55,10 +55,10 @@ reset only. After ``rst_n`` rises, ``hit_*_ready`` goes high once the
 synchronized reset has passed the top's register stage and the partition's
 own retiming register. The core then runs on the reset values of the ring
 registers until the refresh from the ring arrives, within 12 ``ring_clk``
-cycles. The ring logic enters reset at the second rising ``ring_clk`` edge
-after ``ring_rst_n`` falls and leaves it at the fourth after it rises, so
+cycles. The ring logic ignores ``ring_in_*`` from the third rising
+``ring_clk`` edge after ``ring_rst_n`` falls to the fourth after it rises, so
 ``ring_clk`` must run during a ring reset, and the first ring frame that
-counts is the one sampled at that fourth edge or later.
+counts is the one sampled at the fifth edge after the rise or later.
 
 4 Power
 =======

@@ -173,9 +173,9 @@ Address Name           Bits    Reset   Function
 ======= ============== ======= ======= ============================================
 
 N of 0 acts as 1, and N above 8 acts as 8. CLOSE of 0 acts as 1.
-EVENTS_SENT and EVENTS_DROPPED restart from 0 at a core reset. The status
-registers 0x10 to 0x18 read the last snapshot taken from the core, so a read
-can be up to 1 us old.
+EVENTS_SENT and EVENTS_DROPPED count an event within two cycles of its open.
+They restart from 0 at a core reset. The status registers 0x10 to 0x18 read
+the last snapshot taken from the core, so a read can be up to 1 us old.
 
 CTRL.SPARE drives ``u_merge.cfg_spare``. In the base revision it has no
 effect, and 0x18 is an unused address. From eco1 on, no event opens within 32
@@ -201,8 +201,9 @@ address or reset value changes.
 =============
 
 A ring transaction is three frames on three consecutive ``ring_clk`` cycles
-with ``ring_in_valid`` high. A cycle with ``ring_in_valid`` low returns the
-frame counter to the first frame.
+with ``ring_in_valid`` high. The frame after frame 2 is frame 0 of the next
+transaction. A cycle with ``ring_in_valid`` low returns the frame counter to
+the first frame.
 
 ===== ========================================================================
 Frame Content
@@ -231,7 +232,8 @@ The header word has the fields below.
 Bits    Field     Content
 ======= ========= ===========================================================
 63:56   MARKER    0xA5
-55:48   DROPPED   Events dropped since the previous stored event, at most 255
+55:48   DROPPED   Events dropped since the previous stored event, saturating
+                  at 255
 47      Reserved  0
 46:40   COUNT     Photons in the event, 1 to 64
 39:32   Reserved  0

@@ -119,8 +119,8 @@ section The First Level Trigger Logic):
 
 The threshold computed from block ``k`` applies from count cycle
 ``128(k + 1) + 8`` on. Before count cycle 136 the threshold is ``OFFSET``.
-A new ``OFFSET`` or ``GAIN`` from the ring applies from the cycle in which the
-core captures it (section 5.2), with the averages held.
+A new ``OFFSET`` or ``GAIN`` from the ring applies within the bound of
+section 5.2, with the averages held.
 
 In this revision a masked group still takes part in the maximum.
 
@@ -231,27 +231,31 @@ collected. ``EVENTS_SENT`` counts the events that open with room.
 The staging buffer holds 64 photons in flip-flops. It takes up to eight
 photons a cycle and drains two a cycle as one word into the two
 ``fakeram_256x64`` SRAMs. Each SRAM holds eight event slots of 32 words, so
-up to 16 events can wait for the link.
-Events alternate between the two SRAMs, so one can be written while the other
-is read. Where the writer and the link reader meet on one SRAM in one cycle,
-the writer goes first. An event that opens at least 40 cycles after the
-previous event closed, with no other event queued and ``evt_ready`` high
-since then, always has room.
+16 events can wait in the SRAMs, and up to two more short ones in the link's
+word queue. Events alternate between the two SRAMs, so one can be written
+while the other is read. Where the writer and the link reader meet on one
+SRAM in one cycle, the writer goes first. An event that opens at least 40
+cycles after the previous event closed, with no event but the previous one
+waiting for the link or on it and ``evt_ready`` high since then, always has
+room.
 
 4.4 Event link
 --------------
 
-A change of ``W``, ``N`` or ``CLOSE`` applies from the cycle in which the core
-captures it, so the batches around a change may follow either value. A first
-photon that is held across a change of ``N`` keeps the count still needed
-that was set with it, from the old ``N``, for as long as it is held.
-Firsts set after the change use the new ``N``.
+A change of ``W``, ``N`` or ``CLOSE`` applies within the bound of
+section 5.2, so the batches around a change may follow either value. A first
+that is held across a change keeps the ``N``, ``W`` and ``AGE`` that were set
+with it for as long as it is held, and an open event keeps the ``CLOSE`` that
+it opened with. Firsts set and events opened after the change use the new
+values.
 
 Events leave in the order in which they opened, each as a header and its photon
-words (interface document, section 5). ``evt_ready`` drives the link register
-enable and the queue read directly, because a registered ready would send a
-word twice. The header's ``TIME`` is the time base count in the cycle in which
-the event opened, which is cycle ``c + 79`` for batch ``c``.
+words (interface document, section 5). With ``evt_ready`` high and no earlier
+event waiting, an event's header is on the link within 40 cycles of its
+close. ``evt_ready`` drives the link register enable and the queue read
+directly, because a registered ready would send a word twice. The header's
+``TIME`` is the time base count in the cycle in which the event opened, which
+is cycle ``c + 79`` for batch ``c``.
 
 4.5 Clock gating
 ----------------
@@ -282,9 +286,12 @@ shadow register and raises a request level. The core side synchronizes the
 request in two flip-flops, captures the whole shadow in one cycle, and raises
 an acknowledge level, which the ring side synchronizes before it drops the
 request. A write that arrives during a transfer starts another transfer when
-the current one ends. Status crosses back the same way: the ring side
-requests a snapshot continuously, and the core side copies all status into a
-shadow and acknowledges.
+the current one ends. A write is captured within 12 ``ring_clk`` cycles of its
+frame 2, or of the end of the transfer under way. Each field then applies
+within 8 cycles of the capture, in count cycles in the banks and in decided
+batches in the merge, in an order that is free. Status crosses back the
+same way: the ring side requests a snapshot continuously, and the core side
+copies all status into a shadow and acknowledges.
 
 Each domain that leaves reset starts a transfer, so both sides agree whatever
 happened before. The ring side raises its request after a ring reset and
@@ -298,6 +305,10 @@ the interface document. The refresh arrives within 12 ``ring_clk`` cycles.
 After a ring reset alone, the core keeps its old configuration until the
 defaults arrive.
 
+``ring_clk`` may stop while ``ring_rst_n`` is high. The core keeps its
+configuration, and a status read in the first 1 us after ``ring_clk``
+restarts can return the snapshot taken before it stopped.
+
 5.3 Time base
 -------------
 
@@ -305,7 +316,8 @@ The time base is a 32-bit cycle counter in the ``clk`` domain. It is 0 in
 count cycle 0, the first cycle with ``hit_ready`` high after a core reset, and
 adds one each cycle. ``time_load`` and
 ``time_value`` pass through one input register, so a load sampled at the end
-of cycle ``t`` makes the counter read ``time_value`` in cycle ``t + 2``.
+of cycle ``t`` makes the counter read ``time_value`` in cycle ``t + 2``. A
+load sampled before count cycle 0 is ignored.
 
 5.4 Resets
 ----------
@@ -316,18 +328,26 @@ reset pin. The core reset reaches each partition through one register stage in
 the top, and each partition retimes it once more before its own buffer tree.
 The ring reset passes two ``ring_clk`` register stages behind its
 synchronizer in the same way, so that no ring register takes its reset from
-the synchronizer's test bypass: the ring logic enters reset at the second
-rising ``ring_clk`` edge after ``ring_rst_n`` falls and leaves it at the
-fourth after it rises. A ring reset pulse of any width therefore resets the
-ring logic for at least two ``ring_clk`` cycles, and ``ring_clk`` must run
-while ``ring_rst_n`` is low. Core logic uses synchronous reset, because the
-ASAP7 scan flip-flops have no asynchronous reset.
+the synchronizer's test bypass. The ring logic ignores ``ring_in_*`` from the
+third rising ``ring_clk`` edge after ``ring_rst_n`` falls to the fourth after
+it rises, and the first ring frame that counts is the one sampled at the
+fifth edge after the rise or later. A ring reset pulse of any width
+therefore resets the ring logic for at least two ``ring_clk`` cycles, and
+``ring_clk`` must run while ``ring_rst_n`` is low. Core logic uses
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
+reset.
 
-A core reset alone empties the pipelines and the SRAM windows (section 3.6),
-drops the event being built and the queued events, and holds ``hit_*_ready``
-and ``evt_valid`` low. The ring keeps its registers. A ring reset alone returns
-the ring registers to their defaults, which reach the core through the
-handshake, and ignores ``ring_in_*`` while it lasts.
+A core reset alone empties the pipelines and the SRAM windows (section 3.6)
+and drops the event being built and the queued events. Hits are still taken
+at the first two rising ``clk`` edges after ``rst_n`` falls and are lost with
+the reset. ``hit_*_ready`` and ``evt_valid`` are low from the third edge, an
+event that is partly sent is cut off, and the next word on the link is a
+header. After ``rst_n`` rises the first hit is taken at the fifth edge, or
+the third in test mode. The event counters restart (interface document,
+section 3). The ``DROPPED`` count of the next header restarts too, and events
+lost with the reset are counted nowhere. The ring keeps its registers. A
+ring reset alone returns the ring registers to their defaults, which reach
+the core through the handshake, and ignores ``ring_in_*`` while it lasts.
 
 6 Latency
 =========
@@ -828,8 +848,8 @@ with ``SUM_MAX = 9 * (2**COUNT_W - 1) = 27`` and ``M(k)`` as in section
 10.2, the fallback to all 16 groups included. The limit applies to every
 threshold of section 3.4. Before count cycle 136 the threshold is
 ``min(27, OFFSET)``, the threshold from block ``k`` applies from count cycle
-``128(k + 1) + 8``, and a new ``OFFSET`` or ``GAIN`` applies from the cycle
-in which the core captures it, with the same ``M(k)``. Wherever the eco2
+``128(k + 1) + 8``, and a new ``OFFSET`` or ``GAIN`` applies within the
+bound of section 5.2, with the same ``M(k)``. Wherever the eco2
 threshold is 27 or less, eco3 behaves exactly as eco2. The threshold status
 of each bank reads the limited value.
 
