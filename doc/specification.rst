@@ -183,15 +183,20 @@ comes first. The order is defined only when a batch's timestamps lie within
 The trigger holds a state of ``IDLE``, ``HELD`` or ``OPEN``, with a first time
 ``F``, the batch ``b`` in which ``F`` was set, a count ``n`` and the list of
 photons since ``F``. ``W`` is the window register (below ``2**15``) and ``N``
-the trigger count. A photon ``p`` is beyond the held window when
-``(p - F) mod 2**16`` lies in ``[W, 2**15)``. A photon earlier than ``F`` is
-inside it.
+the trigger count. A photon ``p`` of batch ``c`` is beyond the held window
+when ``(p - F) mod 2**16`` lies in ``[W, 2**15)``. A photon earlier than
+``F`` is inside it. From batch ``b + 256`` on, ``p`` is beyond when
+``(p - F - W) mod 2**16`` is below ``2**15``. Hit timestamps advance 64 units
+a cycle, so a photon of those batches is not earlier than ``F``, while one
+that comes ``2**15`` units or more after ``F`` (from batch ``b + 512``, with
+``W`` of 32,640 or more) is beyond.
 
 At the start of batch ``c``:
 
 1. In ``HELD``, when ``c > b + AGE`` with ``AGE = (W >> 6) + 2``, the state
-   becomes ``IDLE`` and its photons are forgotten. No timestamp compare then
-   spans more than half the 16-bit range.
+   becomes ``IDLE`` and its photons are forgotten. A photon of the batches
+   up to ``b + AGE`` then comes less than ``W + 192`` units after ``F``,
+   within the reach of the rule above.
 2. In ``OPEN``, when ``c > o + CLOSE`` for an event opened in batch ``o``, the
    event closes and the state becomes ``IDLE``.
 
@@ -520,8 +525,8 @@ instances are named ``spare_threshold_*`` and ``spare_trigger_*``.
 The late changes have used these spares: ECO 1 took the two flip-flops of
 the merge, ECO 2 the two of the bank, and ECO 3 13 of the bank's 18 gates
 (all four NAND2x1, one NOR2x1, three INVx2, both BUFx2, both AO22x1 and one
-AOI22x1). Three NOR2x1, one INVx2 and one AOI22x1 stay free in the bank,
-with the 18 gates of the merge.
+AOI22x1). Fix 1 took none. Three NOR2x1, one INVx2 and one AOI22x1 stay
+free in the bank, with the 18 gates of the merge.
 
 8.4 Planned size
 ----------------
@@ -571,16 +576,20 @@ after reset in functional mode.
 10 Late changes
 ===============
 
-Three functional changes follow netlist freeze, and every revision ships.
-Each is a script on the routed database of its levels, with the clock tree
-and power grid frozen, at most 200 moved cells a level, and new flip-flops
-on existing clock leaves and scan chains. The third is a metal-only change
-for the next stepping of the eco2 silicon. The table lists the revisions.
+Three functional changes and one fix follow netlist freeze, and every
+revision ships. Each is a script on the routed database of its levels, with
+the clock tree and power grid frozen, at most 200 moved cells a level, and
+new flip-flops on existing clock leaves and scan chains. The third change is
+a metal-only change for the next stepping of the eco2 silicon. The fix
+corrects the event-open rule, the base ships with it, and every revision
+below starts from it. The table lists the revisions.
 
 ========== ========== ======================== ===============================================
 Revision   Built on   Levels                   Change
 ========== ========== ======================== ===============================================
-eco1       base       ``ptf_merge``,           Hold-off after an open while CTRL.SPARE is set
+fix1       base       ``ptf_merge``            Late photons of a long-held first read against
+                                               ``F + W`` (sections 4.2 and 10.5)
+eco1       fix1       ``ptf_merge``,           Hold-off after an open while CTRL.SPARE is set
                       ``ptf_top``              (section 10.1), read back in TRIG_STATUS
 eco2       eco1       ``ptf_bank`` (all four   Masked groups leave the threshold maximum
                       instances), ``ptf_top``  (section 10.2)
@@ -592,8 +601,8 @@ The base design provides for both. CTRL.SPARE is wired to
 ``u_merge.cfg_spare``, and ``u_merge.sts_spare`` is tied low. An
 always-running clock leaf stands beside E6, and the floorplan keeps 3% of
 spare area and spare gates near E6 and near the bank's threshold logic.
-Sections 3 to 5 describe the base revision. Where a rule below differs, it
-applies to every revision that contains the change.
+Sections 3 to 5 describe the base revision with fix1. Where a rule below
+differs, it applies to every revision that contains the change.
 
 10.1 ECO 1, hold-off after an open
 ----------------------------------
@@ -804,16 +813,20 @@ new gate where that suffices, copies the rest from the synthesis, and
 removes the gates left without load. The new cells are placed with every
 base cell locked, and the touched nets are routed again. The table gives
 the changes as the sign-off command's frozen check counts them, in run
-rev-1 for eco1 and eco2 and in run so-eco3-2 for eco3, with the slack of the
-path that each change touches in the routed flow reports. ECO 3 is a
-metal-only stage on the routed eco2 bank (section 10.4.4).
+rev-1 for eco1 and eco2, in run so-eco3-2 for eco3 and in run fix1-1 for
+fix1 and for eco1 on fix1, with the slack of the path that each change
+touches in the routed flow reports. ECO 3 is a metal-only stage on the
+routed eco2 bank (section 10.4.4).
 
 ============ ======= ======= ======= ====================== ======================
 Level        Added   Removed Moved   Path                   Setup at SS, base to
                                                             revision
 ============ ======= ======= ======= ====================== ======================
-ptf_merge    26      13      0       E6 loop (state to      152.9 to 132.7 ps
-(eco1)                               ``first_time``)
+ptf_merge    55      0       0       ``held_age`` to        114.2 ps (new path),
+(fix1)                               ``e6_held_beyond``     E6 loop 152.9 to
+                                                            153.3 ps
+ptf_merge    26      13      0       E6 loop (state to      153.3 to 134.2 ps
+(eco1)                               ``first_time``)        (fix1 to eco1)
 ptf_top      17      6       0       (status bit only)      68.7 to 69.3 ps, worst
 (eco1)                                                      path of the top
 ptf_bank     611     243     0       ``average_q`` to       42.2 to 71.2 ps
@@ -829,7 +842,8 @@ flag and its counter take two of the spare flip-flops of section 8.3. In
 the bank, synthesis folds the mask term into the first compare gates, so
 the comparison copies parts of the compare tree and the change is about
 four times the estimate of 140 gates. Two spare flip-flops serve the record
-there. runs/eco1_round.rst and runs/eco2_round.rst give the rounds.
+there. runs/eco1_round.rst, runs/eco2_round.rst and runs/fix1_round.rst
+give the rounds.
 
 10.4 ECO 3, threshold limited to the largest sum
 ------------------------------------------------
@@ -984,6 +998,24 @@ that they already hold, so this costs power only. RUN, the masks and the
 mask record do not read it. With ``OFFSET`` of 28 or more the flag stays set in an idle
 bank too, and the idle power of section 9 is then not met by measurement.
 
+10.5 Fix 1, late photons of a long-held first
+---------------------------------------------
+
+Fix 1 gives the trigger the late reading of section 4.2. An 8-bit count of
+the batches since the first and a late flag load with the loop's restart
+and continue terms. The flag is set two batches ahead of batch ``b + 256``,
+because the held flags of a batch are formed from the state two decisions
+before its own, and from then on the held flags test the sign of
+``p - (F + W)`` alone. The flags against the previous batch's photons and
+within a batch compare photons at most one batch apart and keep the
+reading of the first paragraph of section 4.2.
+
+The change is an ECO stage on the routed base merge. It adds 53 cells, the
+nine flip-flops among them on an existing leaf of the free clock beside
+the trigger state and in its scan chain, and moves or removes none. It
+takes no spare cell, so the two spare flip-flops of the merge remain for
+ECO 1, which starts from fix1. The top is the base top with the new merge.
+
 11 Test plan
 ============
 
@@ -997,9 +1029,10 @@ Its runs are listed in tb/README.rst with the cases that each covers.
 The 1.2 GHz grade is the block of revision eco2 with ``clk`` at 833.3 ps. It
 is laid out again from RTL through the whole flow at the same die, partition
 outlines, pins, SRAM places and power grid, and keeps the spare cells of
-section 8.3. Its RTL is the eco2 RTL unchanged, because the first layout at
-833.3 ps left every register group of sections 3 to 5 at least 18 ps of setup
-slack after the clock tree, the E6 loop included (runs/grade_reading.rst).
+section 8.3. Its RTL is the eco2 RTL, fix 1 included, with no change of its
+own, because the first layout at 833.3 ps left every register group of
+sections 3 to 5 at least 18 ps of setup slack after the clock tree, the E6
+loop included (runs/grade_reading.rst).
 Every rule and cycle count of this specification therefore applies to the
 grade as written.
 
