@@ -297,6 +297,52 @@ names the case of the eco3 bench run ``+test=threshold_limit``
      - Section 5.4 applies unchanged: the threshold returns to min(27, OFFSET) and the masks and record clear
      - Core reset while limited
 
+Fix 1 (specification 4.2 and 10.5) was reviewed in the same way after its
+RTL and bench patches were written and while its release run was under
+way: one reviewer with no part in it, given the requirements and the plan
+alone, worked windows from 0 to 32,767 units, photons on both sides of the
+window in the batches around ``b + 256`` and ``b + 512``, photons earlier
+than the first, timestamp wraps, restarts within a batch, N of 1 and 8, a
+WINDOW write while a first is held, hits held back behind ``hit_*_ready``,
+and the 1.2 GHz grade. It found no photon that the rule misreads for hits
+taken on time, and the findings below, all in the plan's text. None needed
+a change of the RTL or the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G-01
+     - W 32,767, N 2, a first at 64002 in batch 1000 and a photon at 64000 held back by a disabled bank and taken in batch 1300: the late reading makes it beyond and a new first, where the base opened an event. The plan said such a photon cannot be earlier than the first, without the condition
+     - minor
+     - 4.2 states that a photon more than ``2**15 - W`` units earlier than F is beyond from ``b + 256``, and that the claims hold unless a hit is held back 256 cycles or more
+     - ``trigger`` (2 units before the first in batches ``b + 255`` and ``b + 256``)
+   * - G-02
+     - A first held back 300 cycles and a photon on time 35,200 units after it in batch ``b + 250`` open an event, as in the base. The plan's claim that such a photon is beyond had no condition
+     - note
+     - Same condition in 4.2
+     - Specification 4.2
+   * - G-03
+     - W 640, a first taken one cycle late and a photon on time in batch ``b + AGE`` at 895 units after it: the plan's bound of ``W + 192`` units holds only for hits held back equally
+     - note
+     - 4.2 gives the bound for hits held back equally
+     - Specification 4.2
+   * - G-04
+     - W 640 (AGE 12), a first at 64063 in batch 1000 and a photon at 64702 (inside) held back 3 cycles to batch 1013: the state has aged out and the photon becomes a new first. AGE leaves a margin of one batch, or two when ``W mod 64`` is 0 or 1, as in every release
+     - minor (present since the base rule)
+     - 4.2 states the hold-back that AGE allows; the rule is kept
+     - No directed case; the model and the RTL share the rule, and every trigger case passes
+   * - G-05
+     - Section 10.5 gave 53 added cells and 10.3 gave 55
+     - note
+     - 10.5 gives the 55 of the frozen check, 53 from the patch and two repair buffers
+     - runs/fix1_round.rst
+
 2 Status
 ========
 

@@ -81,9 +81,9 @@ register that the core reset sets, so each ``scan_out`` is known after reset.
 6 Revisions
 ===========
 
-The block ships in five builds: the base design, the functional revisions
-eco1, eco2 and eco3 (specification, section 10), and the 1.2 GHz grade of
-eco2. Each revision is a script on the routed databases of the build before
+The block ships in five builds: the base design with fix 1, the functional
+revisions eco1, eco2 and eco3 (specification, section 10), and the 1.2 GHz
+grade of eco2. Each revision is a script on the routed databases of the build before
 it, so the clock tree, power grid, outline, pins and pin order are those of
 the base. The grade keeps the outline, pins and grid, so one floorplan and
 grid above the block serve all five. The table gives the folder under ``build/``
@@ -92,12 +92,20 @@ from which each build takes each level.
 ========== ==================== ==================== ====================
 Build      ``ptf_bank``         ``ptf_merge``        ``ptf_top``
 ========== ==================== ==================== ====================
-base       ``ptf_bank/``        ``ptf_merge/``       ``ptf_top/``
+base       ``ptf_bank/``        ``fix1/ptf_merge/``  ``fix1/ptf_top/``
 eco1       ``ptf_bank/``        ``eco1/ptf_merge/``  ``eco1/ptf_top/``
 eco2       ``eco2/ptf_bank/``   ``eco1/ptf_merge/``  ``eco2/ptf_top/``
 eco3       ``eco3/ptf_bank/``   ``eco1/ptf_merge/``  ``eco3/ptf_top/``
 fast       ``fast/ptf_bank/``   ``fast/ptf_merge/``  ``fast/ptf_top/``
 ========== ==================== ==================== ====================
+
+Fix 1 corrects the event-open rule for a first held 256 batches or more,
+which only a window of 16,256 units or more allows (specification 4.2 and
+10.5), and every build carries it. The base build's merge is the routed
+base merge with the fix, and its top is the routed base top, unchanged,
+with that merge. The merge's abstract equals the base merge's byte for
+byte, and its timing models differ slightly. The folders ``ptf_merge/`` and
+``ptf_top/`` hold the base layouts without the fix, from which fix1 starts.
 
 The eco2 top contains the logic of the eco1 top, read with the eco2 bank
 views, and all four bank instances are the eco2 bank. The eco3 top is the

@@ -186,17 +186,23 @@ photons since ``F``. ``W`` is the window register (below ``2**15``) and ``N``
 the trigger count. A photon ``p`` of batch ``c`` is beyond the held window
 when ``(p - F) mod 2**16`` lies in ``[W, 2**15)``. A photon earlier than
 ``F`` is inside it. From batch ``b + 256`` on, ``p`` is beyond when
-``(p - F - W) mod 2**16`` is below ``2**15``. Hit timestamps advance 64 units
-a cycle, so a photon of those batches is not earlier than ``F``, while one
-that comes ``2**15`` units or more after ``F`` (from batch ``b + 512``, with
-``W`` of 32,640 or more) is beyond.
+``(p - F - W) mod 2**16`` is below ``2**15``, so there a photon more than
+``2**15 - W`` units earlier than ``F`` is beyond too. Hit timestamps advance
+64 units a cycle. Unless a hit is held back 256 cycles or more, for example
+by a disabled bank, a photon of those batches is therefore never earlier
+than ``F``, and one that comes ``2**15`` units or more after ``F`` (from
+batch ``b + 512``, with ``W`` of 32,640 or more) is beyond. A hit held back
+that long follows the rule as written.
 
 At the start of batch ``c``:
 
 1. In ``HELD``, when ``c > b + AGE`` with ``AGE = (W >> 6) + 2``, the state
-   becomes ``IDLE`` and its photons are forgotten. A photon of the batches
-   up to ``b + AGE`` then comes less than ``W + 192`` units after ``F``,
-   within the reach of the rule above.
+   becomes ``IDLE`` and its photons are forgotten. A photon inside the
+   window still finds the first held when its hit is held back at most one
+   cycle more than the first's, or two when ``W mod 64`` is 0 or 1. For
+   hits held back equally, a photon of the batches up to ``b + AGE`` comes
+   less than ``W + 192`` units after ``F``, within the reach of the rule
+   above.
 2. In ``OPEN``, when ``c > o + CLOSE`` for an event opened in batch ``o``, the
    event closes and the state becomes ``IDLE``.
 
@@ -1010,9 +1016,10 @@ before its own, and from then on the held flags test the sign of
 within a batch compare photons at most one batch apart and keep the
 reading of the first paragraph of section 4.2.
 
-The change is an ECO stage on the routed base merge. It adds 53 cells, the
-nine flip-flops among them on an existing leaf of the free clock beside
-the trigger state and in its scan chain, and moves or removes none. It
+The change is an ECO stage on the routed base merge. It adds 55 cells (53
+from the netlist patch and two buffers of the repair), the nine flip-flops
+among them on an existing leaf of the free clock beside the trigger state
+and in its scan chain, and moves or removes none. It
 takes no spare cell, so the two spare flip-flops of the merge remain for
 ECO 1, which starts from fix1. The top is the base top with the new merge.
 

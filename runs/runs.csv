@@ -131,3 +131,10 @@ release-4,ptf_top_eco3,6aef606,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_4.r
 release-4,ptf_bank_fast,6aef606,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_4.rst
 release-4,ptf_merge_fast,6aef606,signoff,23.3,0.0,4.2,0,0,4015.6,49.51,release_4.rst
 release-4,ptf_top_fast,6aef606,signoff,53.1,0.0,12.6,0,0,524.6,78.53,release_4.rst
+fix1-1,ptf_merge,557d308,eco_place,14.4,0.0,10.4,0,,4002.9,49.39,fix1_round.rst
+fix1-1,ptf_merge,557d308,eco_route,26.3,0.0,10.0,0,0,4002.9,49.39,fix1_round.rst
+fix1-1,ptf_merge_eco1,557d308,eco_route,26.4,0.0,10.0,0,0,4005.5,49.41,fix1_round.rst
+fix1-grade-1,ptf_merge_fast,557d308,final,27.7,0.0,10.6,0,0,4036.5,49.69,fix1_round.rst
+fix1-grade-1,ptf_top_fast,557d308,6_1_global_route,,,,2,,,,fix1_round.rst
+fix1-grade-2,ptf_top_fast,557d308,6_1_global_route,58.0,0.0,12.9,0,,524.2,78.53,fix1_round.rst
+fix1-grade-2,ptf_top_fast,557d308,final,59.4,0.0,11.7,0,0,524.2,78.53,fix1_round.rst
