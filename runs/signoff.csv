@@ -124,7 +124,7 @@ ptf_merge_fast,power_mw,18.2705
 ptf_merge_fast,setup_slack_ns,0.023323
 ptf_merge_fast,synth_cells,19994
 ptf_merge_fast,timed_endpoints,35403
-ptf_merge_fast,wire_length_um,165049
+ptf_merge_fast,wire_length_um,168710
 ptf_top,bench_cycles,2400
 ptf_top,bench_hits_per_cycle,16
 ptf_top,bench_idle_end_ns,6319

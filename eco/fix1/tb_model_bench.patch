@@ -28,7 +28,7 @@
          state = TRIG_IDLE;
 --- a/tb/ptf_tb.sv
 +++ b/tb/ptf_tb.sv
-@@ -1489,6 +1489,46 @@
+@@ -1489,6 +1489,62 @@
      if (model.events[$].photons[0][15:0] != 16'hFFF0 || model.events[$].photons[7][15:0] != 16'h0010)
        fail("bench", "model order across the timestamp wrap");
  
@@ -68,6 +68,22 @@
 +    photon(20, 0, 0, cell_at(2, 1), start);
 +    photon(20 + 512, 1, 0, cell_at(2, 2), start + 16'd32770);
 +    separate(1100);
++
++    // Late reading on each lane that decides it: photons inside on lanes 0
++    // to k - 1 and one beyond on lane k, with N = k + 2, so a lane that
++    // reads the late photon as inside opens an event.
++    ring_write(7'h04, 16'd32767);
++    for (int lane = 1; lane < 7; lane++) begin
++      ring_write(7'h03, 16'h1000 | 16'(lane + 2));
++      settle_config();
++      trigger_case($sformatf("W 32767, F + 32800 on lane %0d in batch b + 512", lane), 1);
++      start = ts_of(bench_cycle + 20);
++      photon(20, 0, 0, cell_at(2, 1), start);
++      for (int index = 0; index < lane; index++)
++        photon(20 + 512, index % 4, index / 4, cell_at(3, index), start + 16'd32700 + 16'(index));
++      photon(20 + 512, lane % 4, lane / 4, cell_at(4, lane), start + 16'd32800);
++      separate(1100);
++    end
 +    trigger_case("", 1);
 +    ring_write(7'h01, 16'h0001);
 +    settle_config();
