@@ -67,21 +67,30 @@ ci-top: ci-partition-ptf_bank ci-partition-ptf_merge
 .PHONY: ci-function $(ci_levels:%=ci-function-%)
 ci-function: $(ci_levels:%=ci-function-%)
 
+# A check that --only leaves out is reported as not run and still exits 0,
+# so the step also needs a PASS line for every check that it asks for.
+comma := ,
+# $(call ci_function_command,CONFIG,JOBS,CHECKS)
+ci_function_command = signoff run -j $(2) signoff/$(1).toml --only $(3) --out $(CI_DIR)/function_$(1) && \
+                      missing=; for check in $(subst $(comma), ,$(3)); do \
+                          grep -q "^PASS  $$check " $(CI_DIR)/function_$(1).log || missing="$$missing $$check"; \
+                      done; \
+                      test -z "$$missing" || { echo "ci: $(1) did not pass:$$missing"; false; }
+
 $(ci_levels:%=ci-function-%): ci-function-%:
-	$(call ci_step,function_$*,signoff run -j $(ci_jobs_$*) signoff/$*.toml --only $(ci_checks_$*) \
-	    --out $(CI_DIR)/function_$*)
+	$(call ci_step,function_$*,$(call ci_function_command,$*,$(ci_jobs_$*),$(ci_checks_$*)))
 
 # The top of each revision and of the 1.2 GHz grade, with its own RTL and
 # bench, one after another. Their mutants and coverage run in make signoff.
-ci_revision_tops := ptf_top_eco1 ptf_top_eco2 ptf_top_eco3 ptf_top_fast
+ci_revision_tops   := ptf_top_eco1 ptf_top_eco2 ptf_top_eco3 ptf_top_fast
+ci_checks_revision ?= lock,design,bench
 
 .PHONY: ci-revisions $(ci_revision_tops:%=ci-function-%)
 ci-revisions:
 	@$(foreach config,$(ci_revision_tops),$(MAKE) --no-print-directory ci-function-$(config) &&) true
 
 $(ci_revision_tops:%=ci-function-%): ci-function-%:
-	$(call ci_step,function_$*,signoff run -j $(CI_REVISION_JOBS) signoff/$*.toml --only lock,design,bench \
-	    --out $(CI_DIR)/function_$*)
+	$(call ci_step,function_$*,$(call ci_function_command,$*,$(CI_REVISION_JOBS),$(ci_checks_revision)))
 
 # --------------------------------------------------------------------------
 # Layout
