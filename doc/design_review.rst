@@ -409,3 +409,10 @@ covered by the runs below.
        single-cell, corner and OFFSET 0 cases pass on both, as the
        specification says
      - tb/README.rst, section 7; runs/eco3_round.rst
+   * - G-01 to G-05
+     - The trigger run passes with the wide-window and lane cases on every
+       build and fails on the release 1.3 RTL with 10 errors; its case of a
+       photon 2 units before the first in batch ``b + 256`` is the restart
+       of G-01. The text of G-02 to G-05 is in specification 4.2 and 10.5.
+       No directed case holds a photon back behind the age (G-04)
+     - runs/fix1_round.rst, runs/release_5.rst

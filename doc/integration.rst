@@ -243,6 +243,28 @@ run release-4 at commit 6aef606.
 8 Release notes
 ===============
 
+Release 1.4 is commit 8df7ad6. It brings fix 1 (specification 4.2 and
+10.5) to every build, and all twelve configurations are signed off with
+the release bars in run release-6 (runs/release_5.rst). The rule changes
+only for a first held 256 batches or more, which needs a window of 16,256
+units or more. The table lists what the release brings.
+
+========== ========================================================================
+Build      Content
+========== ========================================================================
+base       The merge with fix 1, an ECO stage on the routed base merge: 55 cells
+           added, none removed or moved. Its abstract equals that of release
+           1.3 byte for byte; its GDS, netlist, parasitics and timing models
+           differ. The top's layout is that of the base, and its GDS holds the
+           new merge. The bank is unchanged
+eco1, eco2 The eco1 merge laid out again by ECO 1 on the fix1 merge, with the
+           same counts as before (26 cells added, 13 removed, none moved)
+eco3       As eco2, with the eco3 bank, whose sign-off figures equal those of
+           release 1.3
+fast       Laid out again from RTL with fix 1. The top keeps a fifth of M4 back
+           at its global route. Ports, pins, outline and grid are those of eco2
+========== ========================================================================
+
 Release 1.3 is commit 6aef606. It adds revision eco3 (build ``eco3``) and
 keeps the other four builds as they were: the routed DEF of every level of
 the base, eco1, eco2 and the grade equals the one that commit 6099e0a

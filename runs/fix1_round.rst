@@ -70,7 +70,10 @@ The three events are the cases at ``b + 512`` with W = 32,767, at
 ``b + 256`` with a photon 2 units before the first, and at ``b + 512``
 with W = 32,640. The case at ``b + 511`` opens its event on both RTLs. On
 the eco3 copy, with every patch applied, the trigger, holdoff,
-threshold_limit and masked_max runs passed. In the sign-off command's
+threshold_limit and masked_max runs passed. With the six lane cases added
+after run release-5 (runs/release_5.rst), the base RTL fails the run with
+10 errors, a fix1 copy with lane 1's late reading stuck at inside fails it
+with 2, and the fix1 RTL passes. In the sign-off command's
 checks of ``ptf_merge`` (lock, design, bench and faults), the bench passed
 its 12 items and the fault, a late flag that is never set, failed the
 trigger run as it must.

@@ -138,3 +138,16 @@ fix1-grade-1,ptf_merge_fast,557d308,final,27.7,0.0,10.6,0,0,4036.5,49.69,fix1_ro
 fix1-grade-1,ptf_top_fast,557d308,6_1_global_route,,,,2,,,,fix1_round.rst
 fix1-grade-2,ptf_top_fast,557d308,6_1_global_route,58.0,0.0,12.9,0,,524.2,78.53,fix1_round.rst
 fix1-grade-2,ptf_top_fast,557d308,final,59.4,0.0,11.7,0,0,524.2,78.53,fix1_round.rst
+release-5,ptf_merge_fast,19170f1,signoff,24.1,0.0,10.3,0,0,4036.5,49.69,release_5.rst
+release-6,ptf_bank,8df7ad6,signoff,32.5,0.0,7.6,0,0,4698.3,46.71,release_5.rst
+release-6,ptf_merge,8df7ad6,signoff,30.5,0.0,9.7,0,0,4002.9,49.39,release_5.rst
+release-6,ptf_top,8df7ad6,signoff,68.7,0.0,11.5,0,0,530.4,78.54,release_5.rst
+release-6,ptf_merge_eco1,8df7ad6,signoff,29.1,0.0,9.9,0,0,4005.5,49.41,release_5.rst
+release-6,ptf_top_eco1,8df7ad6,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_5.rst
+release-6,ptf_bank_eco2,8df7ad6,signoff,32.5,0.0,8.4,0,0,4738.8,47.02,release_5.rst
+release-6,ptf_top_eco2,8df7ad6,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_5.rst
+release-6,ptf_bank_eco3,8df7ad6,signoff,32.4,0.0,7.4,0,0,4738.8,47.02,release_5.rst
+release-6,ptf_top_eco3,8df7ad6,signoff,69.3,0.0,11.5,0,0,531.9,78.54,release_5.rst
+release-6,ptf_bank_fast,8df7ad6,signoff,28.1,0.0,12.4,0,0,4684.2,46.60,release_5.rst
+release-6,ptf_merge_fast,8df7ad6,signoff,24.1,0.0,10.3,0,0,4036.5,49.69,release_5.rst
+release-6,ptf_top_fast,8df7ad6,signoff,50.3,0.0,10.2,0,0,524.2,78.53,release_5.rst
