@@ -216,3 +216,28 @@ with an empty HOME in 758 s (12.6 minutes), alone on the machine.
 
 A clean clone of 7d19071 (release 1.3 with its records) passed ``.ci/run``
 with an empty HOME in 731 s (12.2 minutes), alone on the machine.
+
+From commit d14bc33, CI also builds the patched sources of every revision
+first and runs the lock, design and bench checks of the tops of eco1,
+eco2, eco3 and the grade, and every function step needs a PASS line for
+each check that it asks for. A trial of 8df7ad6 had shown those four
+checks passing in 0 to 1 s, because the commas of their ``--only`` list
+split the make call and only the lock check ran; the check that replaced
+it fails a step asked for a check that is not applicable. A clean clone of
+d14bc33 passed ``.ci/run`` with HOME unset in 445 s (7.4 minutes), alone on
+the machine. The steps took the times below.
+
+=========================================== ==========
+Step                                        Time (s)
+=========================================== ==========
+Patched sources                             1
+Top function check (bench, coverage,        444
+mutants)
+Bank function check, flow, early check      35, 17, 133
+Merge function check, flow, early check     35, 11, 161
+Views and the top's early check             3, 27
+Grade bank flow and early check             10, 134
+Revision tops' function checks, eco1,       41, 41, 46, 45
+eco2, eco3 and the grade
+=========================================== ==========
+
